@@ -5,6 +5,7 @@
     "rtl/pmh_clock_gate.sv",
     "rtl/pmh_sync.sv",
     "rtl/pmh_reset_sync.sv",
+    "rtl/pmh_sram_bist.sv",
     "rtl/pmh_sram_64x256.sv",
     "rtl/pmh_sram_256x64.sv",
     "rtl/pmh_sram_32x46.sv",

@@ -1,6 +1,4 @@
-module pmh_rf_32x46
-  import pmh_pkg::*;
-(
+module pmh_rf_32x46 (
   input  logic        clk,
   input  logic        rst,
   input  logic        write_enable,
@@ -17,28 +15,33 @@ module pmh_rf_32x46
 
   logic        bist_read;
   logic        bist_write;
-  logic        bist_ones;
-  logic        bist_in_range;
+  logic [45:0] bist_pattern;
   logic        macro_write_enable;
   logic [4:0]  macro_write_address;
   logic [45:0] macro_write_data;
   logic        macro_read_enable;
   logic [4:0]  macro_read_address;
-  logic        check;
-  logic        expect_ones;
-  logic        mismatch;
 
-  // bist decode
-  assign bist_read = bist_op == BIST_READ_ZEROS || bist_op == BIST_READ_ONES;
-  assign bist_write = bist_op == BIST_WRITE_ZEROS || bist_op == BIST_WRITE_ONES;
-  assign bist_ones = bist_op == BIST_WRITE_ONES || bist_op == BIST_READ_ONES;
-  assign bist_in_range = bist_address[7:5] == 3'b000;
+  pmh_sram_bist #(
+    .ADDRESS_BITS(5),
+    .DATA_BITS(46)
+  ) bist (
+    .clk(clk),
+    .active(bist_active),
+    .op(bist_op),
+    .address(bist_address),
+    .read_data(read_data),
+    .read(bist_read),
+    .write(bist_write),
+    .pattern(bist_pattern),
+    .fail(bist_fail)
+  );
 
   // macro input select
-  assign macro_write_enable = bist_active ? bist_write && bist_in_range : write_enable;
+  assign macro_write_enable = bist_active ? bist_write : write_enable;
   assign macro_write_address = bist_active ? bist_address[4:0] : write_address;
-  assign macro_write_data = bist_active ? {46{bist_ones}} : write_data;
-  assign macro_read_enable = bist_active ? bist_read && bist_in_range : read_enable;
+  assign macro_write_data = bist_active ? bist_pattern : write_data;
+  assign macro_read_enable = bist_active ? bist_read : read_enable;
   assign macro_read_address = bist_active ? bist_address[4:0] : read_address;
 
   fakeregfile_32x46 macro (
@@ -52,15 +55,5 @@ module pmh_rf_32x46
     .rclk(clk),
     .wclk(clk)
   );
-
-  // read compare
-  assign mismatch = expect_ones ? !(&read_data) : |read_data;
-
-  // rst stays high through a bist run, so the compare state clears on bist_active instead
-  always_ff @(posedge clk) begin
-    check <= bist_active && bist_read && bist_in_range;
-    expect_ones <= bist_ones;
-    bist_fail <= bist_active && (bist_fail || (check && mismatch));
-  end
 
 endmodule

@@ -1,6 +1,4 @@
-module pmh_sram_256x64
-  import pmh_pkg::*;
-(
+module pmh_sram_256x64 (
   input  logic        clk,
   input  logic        rst,
   input  logic        ce,
@@ -16,25 +14,32 @@ module pmh_sram_256x64
 
   logic        bist_read;
   logic        bist_write;
-  logic        bist_ones;
+  logic [63:0] bist_pattern;
   logic        macro_ce;
   logic        macro_we;
   logic [7:0]  macro_address;
   logic [63:0] macro_wdata;
-  logic        check;
-  logic        expect_ones;
-  logic        mismatch;
 
-  // bist decode
-  assign bist_read = bist_op == BIST_READ_ZEROS || bist_op == BIST_READ_ONES;
-  assign bist_write = bist_op == BIST_WRITE_ZEROS || bist_op == BIST_WRITE_ONES;
-  assign bist_ones = bist_op == BIST_WRITE_ONES || bist_op == BIST_READ_ONES;
+  pmh_sram_bist #(
+    .ADDRESS_BITS(8),
+    .DATA_BITS(64)
+  ) bist (
+    .clk(clk),
+    .active(bist_active),
+    .op(bist_op),
+    .address(bist_address),
+    .read_data(rdata),
+    .read(bist_read),
+    .write(bist_write),
+    .pattern(bist_pattern),
+    .fail(bist_fail)
+  );
 
   // macro input select
   assign macro_ce = bist_active ? bist_read || bist_write : ce;
   assign macro_we = bist_active ? bist_write : we;
   assign macro_address = bist_active ? bist_address : address;
-  assign macro_wdata = bist_active ? {64{bist_ones}} : wdata;
+  assign macro_wdata = bist_active ? bist_pattern : wdata;
 
   fakeram_256x64 macro (
     .rd_out(rdata),
@@ -44,15 +49,5 @@ module pmh_sram_256x64
     .clk(clk),
     .ce_in(macro_ce)
   );
-
-  // read compare
-  assign mismatch = expect_ones ? !(&rdata) : |rdata;
-
-  // rst stays high through a bist run, so the compare state clears on bist_active instead
-  always_ff @(posedge clk) begin
-    check <= bist_active && bist_read;
-    expect_ones <= bist_ones;
-    bist_fail <= bist_active && (bist_fail || (check && mismatch));
-  end
 
 endmodule

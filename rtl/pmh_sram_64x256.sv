@@ -1,6 +1,4 @@
-module pmh_sram_64x256
-  import pmh_pkg::*;
-(
+module pmh_sram_64x256 (
   input  logic         clk,
   input  logic         rst,
   input  logic         ce,
@@ -16,27 +14,32 @@ module pmh_sram_64x256
 
   logic         bist_read;
   logic         bist_write;
-  logic         bist_ones;
-  logic         bist_in_range;
+  logic [255:0] bist_pattern;
   logic         macro_ce;
   logic         macro_we;
   logic [5:0]   macro_address;
   logic [255:0] macro_wdata;
-  logic         check;
-  logic         expect_ones;
-  logic         mismatch;
 
-  // bist decode
-  assign bist_read = bist_op == BIST_READ_ZEROS || bist_op == BIST_READ_ONES;
-  assign bist_write = bist_op == BIST_WRITE_ZEROS || bist_op == BIST_WRITE_ONES;
-  assign bist_ones = bist_op == BIST_WRITE_ONES || bist_op == BIST_READ_ONES;
-  assign bist_in_range = bist_address[7:6] == 2'b00;
+  pmh_sram_bist #(
+    .ADDRESS_BITS(6),
+    .DATA_BITS(256)
+  ) bist (
+    .clk(clk),
+    .active(bist_active),
+    .op(bist_op),
+    .address(bist_address),
+    .read_data(rdata),
+    .read(bist_read),
+    .write(bist_write),
+    .pattern(bist_pattern),
+    .fail(bist_fail)
+  );
 
   // macro input select
-  assign macro_ce = bist_active ? (bist_read || bist_write) && bist_in_range : ce;
+  assign macro_ce = bist_active ? bist_read || bist_write : ce;
   assign macro_we = bist_active ? bist_write : we;
   assign macro_address = bist_active ? bist_address[5:0] : address;
-  assign macro_wdata = bist_active ? {256{bist_ones}} : wdata;
+  assign macro_wdata = bist_active ? bist_pattern : wdata;
 
   fakeram7_64x256 macro (
     .rd_out(rdata),
@@ -46,15 +49,5 @@ module pmh_sram_64x256
     .clk(clk),
     .ce_in(macro_ce)
   );
-
-  // read compare
-  assign mismatch = expect_ones ? !(&rdata) : |rdata;
-
-  // rst stays high through a bist run, so the compare state clears on bist_active instead
-  always_ff @(posedge clk) begin
-    check <= bist_active && bist_read && bist_in_range;
-    expect_ones <= bist_ones;
-    bist_fail <= bist_active && (bist_fail || (check && mismatch));
-  end
 
 endmodule
