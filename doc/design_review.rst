@@ -3,8 +3,8 @@ Hedgehog-PMH Design Review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and
 recomputing its budgets. Findings R1 to R15 come from the first review and S1 to S6 from a second reading of the
-plan. R16 came from the first floorplan at the measured cell area and changes the macro arrangement, so it was worked
-through in the same way before the floorplan script was changed. Each was fixed in the plan, and the fixes stand in
+plan. R16 came from the first floorplan at the measured cell area and R17 from the clock slew at global route. Both
+change the macro arrangement, so each was worked through in the same way before the floorplan script was changed. Each was fixed in the plan, and the fixes stand in
 the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column names the testbench run or flow step that covers the finding.
 
 .. list-table::
@@ -129,6 +129,15 @@ the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column n
      - SQ ways side by side at the foot of the west column, and the PDC pair kept at least 15 um from the east edge.
        Utilization stays at 54%.
      - Floorplan check in CI (macro positions, east strip width), placement runs r1 to r3
+   * - R17
+     - moderate
+     - The clock pin of each macro is its topmost pin. In stride banks 0 and 1 it faces the blocked 10 um channel at
+       the top of the core, and in the PDC tags the blocked gap beside the replay queue, so the pin's buffer is
+       legalized 42 to 52 um away. At global route the three pins' slew was 89 to 91 ps at the typical corner,
+       against the 60 ps limit for a clock pin.
+     - The three macros are mirrored top to bottom (stride banks R180 and MX, PDC tags MX), which brings the clock pin
+       beside open rows. Pins still face the same way and stay on the M4 tracks.
+     - Floorplan check in CI (orientation and pin tracks), clock slew at global route and in sign-off's clocks check
    * - S1
      - serious
      - With X in the PB, a lookup of X is accepted one edge before an invalidation. The drain finds the walkers and

@@ -515,7 +515,7 @@ Macros
      - West
    * - Stride banks 0 and 1
      - 58.4, 93.0 and 83.8, 93.0
-     - MY, R0
+     - R180, MX
      - Each other, across a 10 um channel
    * - Replay queue
      - 103.6, 118.2
@@ -523,7 +523,7 @@ Macros
      - West
    * - PDC tags
      - 112.1, 88.2
-     - R0
+     - MX
      - West, towards the walkers
    * - PDC data
      - 112.1, 37.8
@@ -535,6 +535,12 @@ table scaled to that core, with two changes that the scaled table could not take
 stacked under PB data and PB tags) is 116 um of macro from y 20 and overlaps itself below a scale of about 0.975, so
 the SQ ways stand side by side at the foot of the column. The PDC pair keeps a strip of at least 15 um to the east
 edge for the cache and snoop port registers, which a strip under the gap limit would block.
+
+The stride banks and the PDC tags are mirrored top to bottom (R180 and MX in place of MY and R0). Each macro's clock
+pin is its topmost pin, and in those three it would face a blocked gap at the top of the core, so its clock buffer
+could stand no nearer than 42 um and the pin's slew reached about 90 ps at the typical corner against 60 (review
+finding R17). Mirrored, the pin lies at the foot of the macro beside open rows. A mirrored macro's corner is moved by
+the difference in track phase so that its pins stay on the M4 tracks.
 
 Macros are never rotated by 90 degrees, since their pins are on M4. Coordinates scale with the final core and are
 checked by the floorplan script in CI.

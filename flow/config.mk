@@ -57,6 +57,8 @@ export STITCH_SYNC_FIRST = *sync*.first*
 # cts
 # flops under one clock gate clone
 export CTS_GATE_FANOUT = 12
+# um across a clone's group, so that no flop hangs on a long gated wire
+export CTS_GATE_DIAMETER = 20
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_R
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -80,14 +82,23 @@ export CTS_MAX_DISPLACEMENT = 60 60
 export ROUTE_BOTTOM_LAYER = M2
 export ROUTE_TOP_LAYER = M7
 export ROUTE_CLOCK_BOTTOM_LAYER = M4
-export ROUTE_ADJUSTMENT = 0.25
-export ROUTE_SETUP_MARGIN = 0.0
-export ROUTE_HOLD_MARGIN = 5.0
+export GRT_ADJUSTMENT = 0.25
+# ps kept at global route for what detailed routing and extraction take back
+export GRT_SETUP_MARGIN = 25.0
+export GRT_HOLD_MARGIN = 5.0
 # detailed routing starts only with setup within 5% of the period at global route
-export ROUTE_START_WNS_PS = 55
-export ROUTE_ITERATIONS = 64
+export GRT_START_WNS_PS = 55
+# the router stops after its regular passes, since its stubborn-tile passes grew to 39 GB here
+export DRT_ITERATIONS = 10
+
+# eco
+# the routed database is repaired on its extracted wires, with margins for the slow and fast views' spread
+export ECO_SETUP_MARGIN = 5.0
+export ECO_HOLD_MARGIN = 5.0
 
 # final
-export FINAL_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# the fill takes the threshold implant of its neighbours, so each flavour has its own
+export FINAL_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # the kit ships no layout for its fake memories
 export FINAL_GDS_ALLOW_EMPTY = fake.*

@@ -6,19 +6,19 @@ read_db $::env(BUILD)/stitch/$design.odb
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# halves of a set of {pin x y}, split across its wider side, until each holds at most limit pins
-proc split_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# halves of a set of {pin x y}, split across its wider side, until each holds at most limit pins within the diameter
+proc split_by_location {sinks limit diameter} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && max($wide, $tall) <= $diameter} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $diameter] \
+    [split_by_location [lrange $sorted $half end] $limit $diameter]]
 }
 
 # clock gates cloned by location, so that each drives one local group without a tree below it
@@ -42,7 +42,7 @@ foreach gate $gates {
     }
   }
   set index 0
-  foreach group [split_by_location $sinks $::env(CTS_GATE_FANOUT)] {
+  foreach group [split_by_location $sinks $::env(CTS_GATE_FANOUT) [expr {$::env(CTS_GATE_DIAMETER) * $micron}]] {
     if {$index == 0} {
       set clone $gate
     } else {
@@ -91,7 +91,7 @@ set root_nets [list [$root_net getName] [[[$block findBTerm pclk] getNet] getNam
 clock_tree_synthesis -clk_nets $root_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
-  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_obstruction_aware \
   -no_insertion_delay
 
 # tree nets: a net that feeds a tree buffer is a trunk, one that a tree buffer drives and that feeds none is a leaf
@@ -191,8 +191,9 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-# trunks at double width and spacing, set after repair, which stops on rules it does not expect (ODB-0445)
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# trunks at double spacing, set after repair, which stops on rules it does not expect (ODB-0445)
+# double width left 192 rect-only markers on M5 at the trunks' vias and jogs
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $trunks {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

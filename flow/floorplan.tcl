@@ -53,15 +53,17 @@ proc union_area {rects} {
 }
 
 # macros by query, with their corners in a 172 x 143 um core
+# the stride banks and the PDC tags are mirrored top to bottom, so that their clock pin, the topmost pin, faces open
+# rows and not a blocked gap
 set plan {
   {fakeram7_64x256 lookup.pb.tag_macro.* 20 96 R0}
   {fakeram7_64x256 lookup.pb.data_macro.* 20 40 R0}
   {fakeram_32x46 lookup.sq.ways*0*.way_macro.* 20 25 R0}
   {fakeram_32x46 lookup.sq.ways*1*.way_macro.* 44 25 R0}
-  {fakeram_256x64 stride.banks*0*.table_bank.* 62 101 MY}
-  {fakeram_256x64 stride.banks*1*.table_bank.* 89 101 R0}
+  {fakeram_256x64 stride.banks*0*.table_bank.* 62 101 R180}
+  {fakeram_256x64 stride.banks*1*.table_bank.* 89 101 MX}
   {fakeregfile_32x46 walk.replay.queue_ram.* 110 126 R0}
-  {fakeram7_64x256 walk.pdc.tag_ram.* 119 96 R0}
+  {fakeram7_64x256 walk.pdc.tag_ram.* 119 96 MX}
   {fakeram7_64x256 walk.pdc.data_ram.* 119 40 R0}
 }
 set macros {}
@@ -100,6 +102,23 @@ foreach inst [$block getInsts] {
 # macro corners on the core's scale, snapped to the site and to the M4 tracks of the macro pins
 # a macro that the scale pushes past the top or east edge is pulled back flush with it
 # the tracks count from the die's origin and the core margin is 22.5 of their pitches, so y is snapped on the die
+# a macro mirrored top to bottom has its pins at h - p, so its corner takes the track phase 2p - h
+proc track_phase {inst orientation} {
+  if {$orientation ni {MX R180}} {
+    return 0.0
+  }
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set pin [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      break
+    }
+  }
+  set phase [expr {fmod(2 * $pin - [microns [$master getHeight]], 0.048)}]
+  return [expr {$phase < 0 ? $phase + 0.048 : $phase}]
+}
+
 proc corners {macros width height} {
   set margin $::env(FLOORPLAN_MARGIN)
   set placed {}
@@ -107,8 +126,10 @@ proc corners {macros width height} {
     lassign $macro inst x y orientation
     set w [microns [[$inst getMaster] getWidth]]
     set h [microns [[$inst getMaster] getHeight]]
+    set phase [track_phase $inst $orientation]
     set x [expr {min([snap [expr {$x * $width / 172.0}] 0.054], floor(($width - $w) / 0.054) * 0.054)}]
-    set y [expr {min([snap [expr {$margin + $y * $height / 143.0}] 0.048], floor(($margin + $height - $h) / 0.048) * 0.048) - $margin}]
+    set y [expr {min([snap [expr {$margin + $y * $height / 143.0 - $phase}] 0.048], \
+      floor(($margin + $height - $h - $phase) / 0.048) * 0.048) + $phase - $margin}]
     lappend placed [list $inst $x $y $w $h $orientation]
   }
   return $placed

@@ -40,10 +40,10 @@ set plan {
   {pb_data fakeram7_64x256 lookup.pb.data_macro.* 20 40 R0}
   {sq_way0 fakeram_32x46 lookup.sq.ways*0*.way_macro.* 20 25 R0}
   {sq_way1 fakeram_32x46 lookup.sq.ways*1*.way_macro.* 44 25 R0}
-  {stride_bank0 fakeram_256x64 stride.banks*0*.table_bank.* 62 101 MY}
-  {stride_bank1 fakeram_256x64 stride.banks*1*.table_bank.* 89 101 R0}
+  {stride_bank0 fakeram_256x64 stride.banks*0*.table_bank.* 62 101 R180}
+  {stride_bank1 fakeram_256x64 stride.banks*1*.table_bank.* 89 101 MX}
   {replay_queue fakeregfile_32x46 walk.replay.queue_ram.* 110 126 R0}
-  {pdc_tags fakeram7_64x256 walk.pdc.tag_ram.* 119 96 R0}
+  {pdc_tags fakeram7_64x256 walk.pdc.tag_ram.* 119 96 MX}
   {pdc_data fakeram7_64x256 walk.pdc.data_ram.* 119 40 R0}
 }
 
@@ -149,7 +149,7 @@ foreach entry $plan {
     if {[$pin xMin] - [$box xMin] < 100} { incr west }
     if {[$box xMax] - [$pin xMax] < 100} { incr east }
   }
-  set facing [expr {$orientation eq "MY" ? "east" : "west"}]
+  set facing [expr {$orientation in {MY R180} ? "east" : "west"}]
   if {[set $facing] == 0 || $west + $east == 0 || [set $facing] != $west + $east} {
     lappend problems "$label pins: $west on the west edge, $east on the east, all should face $facing"
   }
