@@ -20,12 +20,12 @@ export CELL_LEFS = $(call cell_lefs,$(PLACE_VT))
 export CELL_GDS = $(call cell_gds,$(PLACE_VT))
 
 # a stage reruns when its script, its settings or the content of its inputs change, never on dates alone
-settings = $(foreach name,$(sort $(filter $(1)_%,$(.VARIABLES))),$(name)=$($(name)))
+settings = $(foreach name,$(sort $(filter $(addsuffix _%,$(1)),$(.VARIABLES))),$(name)=$($(name)))
 COMMON = PLATFORM_DIR=$(PLATFORM_DIR) MACROS=$(MACROS)
 stamp = @mkdir -p $(@D) && scripts/stamp $@ "$(COMMON) $(call settings,$(1))" $(2)
 run_openroad = openroad -exit -no_init -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 || { tail -40 $(@D)/$(2).log; exit 1; }
 
-.PHONY: test synth scan floorplan pdn place stitch cts route final ci-flow check-floorplan early clean-flow FORCE
+.PHONY: test synth scan floorplan pdn place stitch cts grt route eco final ci-flow check-floorplan early clean-flow FORCE
 
 synth: $(BUILD)/synth/$(DESIGN_NAME).synth.v
 scan: $(BUILD)/scan/$(DESIGN_NAME).odb
@@ -34,7 +34,9 @@ pdn: $(BUILD)/pdn/$(DESIGN_NAME).odb
 place: $(BUILD)/place/$(DESIGN_NAME).odb
 stitch: $(BUILD)/stitch/$(DESIGN_NAME).odb
 cts: $(BUILD)/cts/$(DESIGN_NAME).odb
+grt: $(BUILD)/grt/$(DESIGN_NAME).odb
 route: $(BUILD)/route/$(DESIGN_NAME).odb
+eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 final: $(BUILD)/final/$(DESIGN_NAME).odb
 
 test:
@@ -101,19 +103,33 @@ $(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha | $(SLOW_LIBS) $(FAST_L
 	$(call run_openroad,flow/cts.tcl,cts)
 	@cat $(@D)/cts.txt
 
-$(BUILD)/route/inputs.sha: FORCE | $(BUILD)/cts/$(DESIGN_NAME).odb
-	$(call stamp,ROUTE,flow/route.tcl flow/corners.tcl $(SDC_FILE) $(BUILD)/cts/$(DESIGN_NAME).odb)
+$(BUILD)/grt/inputs.sha: FORCE | $(BUILD)/cts/$(DESIGN_NAME).odb
+	$(call stamp,GRT ROUTE,flow/global_route.tcl flow/corners.tcl $(SDC_FILE) $(BUILD)/cts/$(DESIGN_NAME).odb)
 
-$(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
-	$(call run_openroad,flow/route.tcl,route)
+$(BUILD)/grt/$(DESIGN_NAME).odb: $(BUILD)/grt/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
+	$(call run_openroad,flow/global_route.tcl,global_route)
 	@cat $(@D)/global.txt
 
-$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN_NAME).odb
-	$(call stamp,FINAL,flow/final.tcl flow/stream.py flow/corners.tcl $(SDC_FILE) $(BUILD)/route/$(DESIGN_NAME).odb)
+$(BUILD)/route/inputs.sha: FORCE | $(BUILD)/grt/$(DESIGN_NAME).odb
+	$(call stamp,DRT ROUTE,flow/route.tcl $(BUILD)/grt/$(DESIGN_NAME).odb)
+
+$(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
+	$(call run_openroad,flow/route.tcl,route)
+	@grep -c "violation type:" $(@D)/drc.rpt || true
+
+$(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN_NAME).odb
+	$(call stamp,ECO DRT ROUTE,flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(BUILD)/route/$(DESIGN_NAME).odb)
+
+$(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
+	$(call run_openroad,flow/eco.tcl,eco)
+	@cat $(@D)/eco.txt
+
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN_NAME).odb
+	$(call stamp,FINAL,flow/final.tcl flow/stream.py flow/corners.tcl $(SDC_FILE) $(BUILD)/eco/$(DESIGN_NAME).odb)
 
 $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_openroad,flow/final.tcl,final)
 	@cat $(@D)/final.txt
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/stitch $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final

@@ -1,0 +1,60 @@
+set design $::env(DESIGN_NAME)
+set stage_dir $::env(BUILD)/grt
+file mkdir $stage_dir
+
+read_db $::env(BUILD)/cts/$design.odb
+set ::clock_tree_built 1
+source flow/corners.tcl
+free_test_pins
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFL* DHL* DLL* ICG*}
+set_wire_rc -clock -layer M5
+
+# signals stay below M8, which carries power only
+set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
+  -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+set_global_routing_layer_adjustment $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) $::env(GRT_ADJUSTMENT)
+tee -variable routed {global_route -congestion_iterations 100 -allow_congestion -verbose}
+
+# repair on global-route parasitics, then the changed nets are routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+detailed_placement
+tee -variable rerouted [list global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt -verbose]
+set channel [open $stage_dir/global_route.rpt w]
+puts $channel $routed
+puts $channel $rerouted
+close $channel
+global_connect
+write_db $stage_dir/unchecked.odb
+
+# judged at global route: detailed routing starts only without overflow and with setup nearly met
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/global_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $stage_dir/global_setup.rpt
+tee -variable report {report_worst_slack -max -digits 1}
+set setup [lindex $report end]
+tee -variable report {report_worst_slack -min -digits 1}
+set hold [lindex $report end]
+tee -variable report {report_tns -max -digits 1}
+set tns [lindex $report end]
+set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} "$routed\n$rerouted"] end]
+if {$overflow eq ""} {
+  error "no overflow figure in the global route report"
+}
+set channel [open $stage_dir/global.txt w]
+puts $channel "setup_wns_ps $setup"
+puts $channel "setup_tns_ps $tns"
+puts $channel "hold_wns_ps $hold"
+puts $channel "overflow $overflow"
+close $channel
+if {$overflow > 0} {
+  error "global route overflows on $overflow edges ($stage_dir/congestion.rpt)"
+}
+if {$setup < -$::env(GRT_START_WNS_PS)} {
+  error "setup at global route is $setup ps, beyond the $::env(GRT_START_WNS_PS) ps at which detailed routing starts"
+}
+write_db $stage_dir/$design.odb
