@@ -25,7 +25,8 @@ COMMON = PLATFORM_DIR=$(PLATFORM_DIR) MACROS=$(MACROS)
 stamp = @mkdir -p $(@D) && scripts/stamp $@ "$(COMMON) $(call settings,$(1))" $(2)
 run_openroad = openroad -exit -no_init -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 || { tail -40 $(@D)/$(2).log; exit 1; }
 
-.PHONY: test synth scan floorplan pdn place stitch cts grt route eco final ci-flow check-floorplan early clean-flow FORCE
+.PHONY: test synth scan floorplan pdn place stitch cts grt route eco final ci-flow check-floorplan early clean-flow FORCE \
+  signoff own-checks check-cells scan-shift reset-xcheck power ir
 
 synth: $(BUILD)/synth/$(DESIGN_NAME).synth.v
 scan: $(BUILD)/scan/$(DESIGN_NAME).odb
@@ -40,15 +41,38 @@ eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 final: $(BUILD)/final/$(DESIGN_NAME).odb
 
 test:
-	signoff run signoff/pmh.toml --only lock,design,bench,mutants -j 8 --out build/test/signoff
+	signoff run signoff/pmh.toml --only lock,design,bench,mutants,coverage -j 8 --out build/test/signoff
 
 ci-flow: place check-floorplan early
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 check-floorplan: $(BUILD)/place/$(DESIGN_NAME).odb
 	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 early: $(BUILD)/place/$(DESIGN_NAME).odb
 	signoff run signoff/pmh.toml --early $< --out $(BUILD)/early
+
+# from a clean checkout to GDS and views, then the sign-off command and the project's own checks
+# every check runs even after one fails, and the target fails if any did
+signoff: final views
+	@status=0; \
+	signoff run signoff/pmh.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-floorplan check-cells scan-shift reset-xcheck power ir
+
+check-cells: $(BUILD)/final/$(DESIGN_NAME).odb
+	DATABASE=$< openroad -exit -no_init scripts/check_cells.tcl
+
+scan-shift: $(BUILD)/final/$(DESIGN_NAME).odb
+	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN_NAME).v
+
+reset-xcheck: $(BUILD)/final/$(DESIGN_NAME).odb
+	python3 scripts/reset_xcheck.py
+	python3 scripts/reset_xcheck.py $(BUILD)/final/$(DESIGN_NAME).v
 
 $(LIB_COPY)/%.lib:
 	@mkdir -p $(@D)
@@ -118,7 +142,7 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 	@grep -c "violation type:" $(@D)/drc.rpt || true
 
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN_NAME).odb
-	$(call stamp,ECO DRT ROUTE,flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(BUILD)/route/$(DESIGN_NAME).odb)
+	$(call stamp,ECO DRT ROUTE CTS_MAX,flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(BUILD)/route/$(DESIGN_NAME).odb)
 
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_openroad,flow/eco.tcl,eco)

@@ -1,50 +1,105 @@
 Mutants
 =======
 
-``signoff run signoff/pmh.toml --only mutants`` on the RTL of commit 98f9b62 and the bench as it stood a few
-minutes before the commit that adds it. ``make test`` on commit fdfda3f's bench and RTL, with the single pending
-list, then gave the same draws and verdicts in 8.5 minutes at eight cores (SIGNOFF PARTIAL, mutants open). The general draw
-caught 23 of 30 (76.7%, against 85%), one more being proved equivalent. The control draw caught 15 of 20 (75%,
-against 70%), one being proved equivalent and one set aside by rule because it changes only a RAM's idle pins. The
-run took 412 s.
+``signoff run signoff/pmh.toml --only mutants,coverage -j 4`` was run on the RTL of commit dde9dd8, whose RTL last
+changed in 867e8e3 (the wrappers' BIST decode and compare moved into ``pmh_sram_bist``), with the bench of the
+change that adds this record. The general draw caught 28 of 30 (93.3%, against 85%), with one more proved
+equivalent and one set aside. The control draw caught 19 of 20 (95%, against 70%), with three proved equivalent.
+The mutants check took 302 s and the coverage check 161 s at four threads. Coverage reached 99.7% of lines and
+99.2% of branches. Both checks pass their bars, so their rows left the pending list and both run in ``make test``.
 
-Earlier draws of the same RTL, while the bench grew, caught 19 and then 22 of the general 30, and 13 of the control
-20 at first. Each survivor wants a better test; none was answered by a change of the design.
+::
 
-.. list-table:: Survivors of the general draw
+   all pass 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   control pass 95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+   lines pass 99.736 % (at least 90), 1134 of 1137 covered
+   branches pass 99.217 % (at least 90), 507 of 511 covered
+
+.. list-table:: Mutants caught
    :header-rows: 1
-   :widths: 45 55
+   :widths: 30 35 35
+
+   * - Draw
+     - Earlier bench, same RTL
+     - This bench
+   * - General (bar 26 of 30)
+     - 22 of 30
+     - 28 of 30
+   * - Control (bar 14 of 20)
+     - 17 of 20
+     - 19 of 20
+
+Most of the survivors sat in one unrolled copy of a loop: one PB or SQ set, one free-distance counter, one
+replay-queue entry, one walker, or one macro wrapper. A test that passes through one copy does not reach the
+others, so each new test below covers every copy. Each one failed on its own mutant before the full run. The
+twelve runs now take 1.57 s of Verilator time together, against 0.88 s before.
+
+.. list-table:: Directed tests added
+   :header-rows: 1
+   :widths: 32 14 54
 
    * - Mutant
-     - Why the bench misses it
-   * - pmh_pdc.sv:199, ``queue_occupied[1]`` stuck at 1 in the PDC fill queue's shift
-     - A phantom queue entry only delays or drops PDC fills, which changes walk length but no fill.
-   * - pmh_walk_arb.sv:534, ``leaf_upper_rw | walker_writable[w]`` stuck at 1
-     - No run yet takes a free PTE into the PB below a read-only upper level and then stores to it.
-   * - pmh_replay.sv:281, ``join_found && join_ends`` stuck at 0
-     - A join decided in the very cycle of the joined walk's end report is rare in the replay run.
-   * - pmh_reset_sync.sv:22, the test-mode reset bypass stuck
-     - Every bench run holds test_mode at 0; the bypass is for scan.
-   * - pmh_fdt.sv:34, counters cleared instead of halved on saturation
-     - No run drives a counter to saturation and then checks where the next neighbour goes.
-   * - pmh_pdc.sv:426, a replacement order bit stuck at 0
-     - A worse PDC victim only lengthens walks.
-   * - pmh_pb.sv:90, a PLRU bit update stuck
-     - No run checks which way an insert evicts.
+     - Run
+     - Test
+   * - ``pmh_sram_bist.sv:26``, address range of the PDC data wrapper never true
+     - ``mbist``
+     - The macro models now plant a stuck bit in one instance, which is picked by words of its instance path.
+       Each of the nine instances gets a stuck-at-0 and then a stuck-at-1, and ``bist_fail`` must rise in all
+       18 runs.
+   * - ``pmh_walk_arb.sv:534``, upper-level RW of the leaf line stuck at 1
+     - ``invalidation``
+     - Each walker in turn walks a line under a read-only PDPTE, with the lower walkers held on their read_locked
+       responses. A load hit on a neighbour must return RW clear, and a store to another neighbour must be walked
+       and end with NOT_WRITABLE.
+   * - ``pmh_replay.sv:281``, a join in the end-report cycle not marked done
+     - ``replay_order``
+     - Bursts of 1 to 9 dirty-waits on consecutive cycles around the leaf response of a store walk find the longest
+       burst that needs no replay walk. Its last wait joins in the cycle of the end report. 32 such bursts place
+       that join on every queue entry, and each burst must be released without another walk.
+   * - ``pmh_reset_sync.sv:22``, test-mode reset of ``clk`` stuck inactive
+     - ``reset_main``
+     - ``rst_n`` and then ``presetn`` are pulsed with ``test_mode`` high. The ready outputs must be low while
+       ``rst_n`` is low, and SCRATCH and FDT_THRESHOLD must read their reset values afterwards.
+   * - ``pmh_fdt.sv:34``, a halved counter cleared
+     - ``reset_main``
+     - From reset, every counter is raised to 2 and then distance +1 is raised to 31. After the halving, all 14
+       distances must reach the PB at threshold 0. After one more raise each, only +1 may reach it at threshold 2.
+   * - ``pmh_pb.sv:90``, tree-PLRU bit of ways 2 and 3 not updated in one set
+     - ``hit_stream``
+     - Eight lines are inserted into every one of the 64 PB sets. The fifth to eighth must replace ways 0, 2, 1 and
+       3 and then hit in every set, and the first four must miss in seven sets.
+   * - ``pmh_sq.sv:121``, an SQ hit not freeing its entry in one set
+     - ``apb``
+     - In each of the 32 SQ sets a page hits the SQ once and is looked up again after its walk. SQ_HIT_COUNT must
+       rise by exactly 32.
+   * - ``pmh_apb.sv:260``, ``armed`` stuck at 1
+     - ``reset_main``
+     - ``rst_n`` is held low for two ``clk`` cycles at four points of an FDT_THRESHOLD write's crossing. The register
+       must read its reset value afterwards, because the write is undone and never served again.
 
-.. list-table:: Survivors of the control draw
+``reset_main`` also checks that a request waiting on the pins is not taken at the first two ``clk`` edges after
+``rst_n`` rises, since the domain is still in reset at those edges.
+
+.. list-table:: Survivors
    :header-rows: 1
-   :widths: 45 55
+   :widths: 35 65
 
    * - Mutant
-     - Why the bench misses it
-   * - pmh_sram_64x256.sv:30, read-ones compare of the PB tag wrapper off
-     - The stuck bit planted in that macro kind is a stuck-at-0 in the mbist run.
-   * - pmh_sq.sv:121, an SQ hit not freeing its entry
-     - A second hit on the same SQ entry only raises a counter once more.
-   * - pmh_apb.sv:260, ``armed`` stuck at 1
-     - Needs a request left high across a clk reset too short for pclk to see.
-   * - pmh_pb.sv:254, PLRU update on a consuming hit off
-     - As for the PLRU bit above.
-   * - pmh_pdc.sv:263, ``table_clear`` left out of the PDC fill drop
-     - The epoch check drops the same fills unless two drains come back to back.
+     - Why no test catches it
+   * - ``pmh_pdc.sv:199``, ``queue_occupied[1]`` stuck at 1 in the fill queue's hold case (general)
+     - A fill taken while a single fill is written is queued twice and written twice to the same way with the same
+       data. The only effects are one more PDC macro slot and a queue that fills one entry earlier. The
+       specification leaves the depth of the PDC fill queue to the RTL and says that drops show only in hit rates,
+       so no outcome at the ports is fixed.
+   * - ``pmh_pdc.sv:426``, replacement bit of ways 2 and 3 of PDC set 62 stuck at 0 (general)
+     - Only the choice of victim changes, which shows as the length of a later walk. The specification says only
+       that a victim is chosen per set, so every choice is correct.
+   * - ``pmh_pb.sv:254``, tree-PLRU update on a consuming hit skipped in one PB set (control)
+     - A hit invalidates its way, and the set needs a victim only after that way has been refilled. The refill
+       sets the same tree bits as the hit would have set, so no sequence of requests shows the difference. The
+       one-minute proof does not settle it.
+
+The specification states neither a PDC replacement policy nor a PDC fill queue depth, so walk lengths after
+several walks to one PDC set are not checked. The bench checks test mode only for a reset held over several
+cycles. It does not check the exact edge at which a domain leaves reset in test mode, because the specification
+gives only the pin behaviour.

@@ -2,13 +2,6 @@
 
 package pmh_bench_pkg;
 
-  // stuck-at fault planted in the macro models: kind 0 none, 1 fakeram7_64x256, 2 fakeram_256x64,
-  // 3 fakeram_32x46, 4 fakeregfile_32x46
-  int stuck_kind = 0;
-  int stuck_address = 0;
-  int stuck_bit = 0;
-  bit stuck_value = 1'b0;
-
   // run state
   longint cycle = 0;
   int errors = 0;
@@ -20,6 +13,76 @@ package pmh_bench_pkg;
     if (errors <= MAX_ERRORS) begin
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
     end
+  endfunction
+
+  // stuck-at fault planted in one macro model, which is picked by words of its instance path
+  // netlists escape or rename the separators of a flattened path, so paths are compared as words only
+  string macro_paths [$];
+  int stuck_macro = -1;
+  int stuck_address = 0;
+  int stuck_bit = 0;
+  bit stuck_value = 1'b0;
+
+  function automatic string path_words(string path);
+    string words;
+    bit gap;
+    words = ".";
+    gap = 1'b1;
+    for (int i = 0; i < path.len(); i++) begin
+      byte character;
+      character = path[i];
+      if ((character >= "a" && character <= "z") || (character >= "A" && character <= "Z") ||
+          (character >= "0" && character <= "9") || character == "_") begin
+        words = $sformatf("%s%c", words, character);
+        gap = 1'b0;
+      end else if (!gap) begin
+        words = {words, "."};
+        gap = 1'b1;
+      end
+    end
+    if (!gap) begin
+      words = {words, "."};
+    end
+    return words;
+  endfunction
+
+  function automatic bit has_words(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int macro_number(string path);
+    macro_paths.push_back(path_words(path));
+    return macro_paths.size() - 1;
+  endfunction
+
+  function automatic void plant_stuck(string where, int address, int bit_index, bit value);
+    string part;
+    part = path_words(where);
+    stuck_macro = -1;
+    foreach (macro_paths[i]) begin
+      if (has_words(macro_paths[i], part)) begin
+        if (stuck_macro >= 0) begin
+          fail($sformatf("macro instance %s matches both %s and %s", where, macro_paths[stuck_macro],
+                         macro_paths[i]));
+        end
+        stuck_macro = i;
+      end
+    end
+    if (stuck_macro < 0) begin
+      fail($sformatf("no macro model has %s in its instance path", where));
+    end
+    stuck_address = address;
+    stuck_bit = bit_index;
+    stuck_value = value;
+  endfunction
+
+  function automatic void clear_stuck();
+    stuck_macro = -1;
   endfunction
 
   function automatic void note(string message);

@@ -558,8 +558,8 @@ module pmh_tb;
     invalidate_all();
   endtask
 
-  // every line walked at its first entry, so that its seven neighbours go to the prefetch buffer
-  task automatic fill_prefetch_buffer(input logic [35:0] base, input int lines);
+  // lines eight pages apart, walked 20 cycles apart so that the selector takes every leaf line
+  task automatic walk_lines(input logic [35:0] base, input int lines);
     for (int k = 0; k < lines; k++) begin
       lookup(OP_LOAD, base + 36'(8 * k));
       wait_cycles(20);
@@ -570,7 +570,7 @@ module pmh_tb;
 
   task automatic warm_prefetch_buffer(input logic [35:0] base, input int lines);
     warm_counters();
-    fill_prefetch_buffer(base, lines);
+    walk_lines(base, lines);
   endtask
 
   function automatic void expect_hits(logic [35:0] base, int lines, int prefetched);
@@ -672,18 +672,65 @@ module pmh_tb;
     end
   endtask
 
+  // eight rounds of one line in each block of eight sets, walked at one word
+  task automatic plru_pass(input logic [35:0] first, input int word);
+    map_range(first, 512, 100, 0, 100, UPPER);
+    for (int k = 0; k < 8; k++) begin
+      for (int block = 0; block < 8; block++) begin
+        lookup(OP_LOAD, first + 36'(64 * k + 8 * block + word));
+        wait_cycles(20);
+      end
+    end
+    wait_quiet(4000);
+    wait_cycles(100);
+  endtask
+
   task automatic run_hit_stream();
     logic [35:0] base;
     logic [31:0] hits_before;
     logic [31:0] hits_after;
     int cycles;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 20000;
     base = region(5, 20, 40);
     map_range(base, 256, 100, 0, 100, UPPER);
     cache_latency_min = 2;
     cache_latency_max = 4;
-    warm_prefetch_buffer(base, 32);
+    warm_counters();
+
+    // eight lines insert into each set, in way order while a way is free and then in place of the tree
+    // pseudo-least-recently used way, so the fifth to eighth lines take ways 0, 2, 1 and 3 and remain
+    plru_pass(region(5, 22, 40), 0);
+    for (int block = 0; block < 8; block++) begin
+      for (int j = 1; j < 8; j++) begin
+        lookup_expecting(OP_LOAD, region(5, 22, 40) + 36'(64 * 5 + 8 * block + j), 1);
+      end
+    end
+    for (int k = 4; k < 8; k++) begin
+      if (k != 5) begin
+        expect_hits(region(5, 22, 40) + 36'(64 * k), 1, 1);
+      end
+    end
+    wait_quiet(2000);
+    cache_latency_min = 40;
+    cache_latency_max = 40;
+    for (int k = 0; k < 4; k++) begin
+      expect_hits(region(5, 22, 40) + 36'(64 * k), 1, 0);
+      wait_quiet(2000);
+    end
+    cache_latency_min = 2;
+    cache_latency_max = 4;
+    invalidate_all();
+
+    // lines walked at word 7 reach the eighth set of each block
+    plru_pass(region(5, 23, 40), 7);
+    for (int block = 0; block < 8; block++) begin
+      lookup_expecting(OP_LOAD, region(5, 23, 40) + 36'(64 * 5 + 8 * block), 1);
+    end
+    wait_quiet(2000);
+    invalidate_all();
+
+    walk_lines(base, 32);
     apb_read(REG_PB_HIT_COUNT, hits_before);
 
     hold_requests = 1'b1;
@@ -721,26 +768,9 @@ module pmh_tb;
 
     // the stream saturated and halved the counters, which must still send neighbours to the prefetch buffer
     map_range(region(5, 21, 40), 16, 100, 0, 100, UPPER);
-    fill_prefetch_buffer(region(5, 21, 40), 2);
+    walk_lines(region(5, 21, 40), 2);
     expect_hits(region(5, 21, 40), 2, 1);
     wait_quiet(2000);
-
-    // seven lines insert into the same seven sets, in way order while a way is free and then in place of the
-    // tree pseudo-least-recently used way, which leaves the lines inserted fourth to seventh
-    map_range(region(5, 22, 40), 448, 100, 0, 100, UPPER);
-    for (int k = 0; k < 7; k++) begin
-      fill_prefetch_buffer(region(5, 22, 40) + 36'(64 * k), 1);
-    end
-    for (int k = 3; k < 7; k++) begin
-      expect_hits(region(5, 22, 40) + 36'(64 * k), 1, 1);
-    end
-    wait_quiet(2000);
-    cache_latency_min = 40;
-    cache_latency_max = 40;
-    for (int k = 0; k < 3; k++) begin
-      expect_hits(region(5, 22, 40) + 36'(64 * k), 1, 0);
-      wait_quiet(2000);
-    end
   endtask
 
   task automatic run_partial_load();
@@ -831,17 +861,26 @@ module pmh_tb;
     end
   endtask
 
+  // each wrapper compares its own macro, so every instance gets a stuck-at-0 and a stuck-at-1 in turn
   task automatic run_mbist();
-    watchdog_cycles = 60000;
+    string instances [9];
+    int rows [9];
+    int widths [9];
+
+    watchdog_cycles = 80000;
+    instances = '{"pb.tag_macro", "pb.data_macro", "pdc.tag_ram", "pdc.data_ram", "banks[0]", "banks[1]",
+                  "sq.ways[0]", "sq.ways[1]", "queue_ram"};
+    rows = '{64, 64, 64, 64, 256, 256, 32, 32, 32};
+    widths = '{256, 256, 256, 256, 64, 64, 46, 46, 46};
     bist_pass(1'b0, "clean");
-    for (int kind = 1; kind <= 4; kind++) begin
-      stuck_kind = kind;
-      stuck_address = 3 + kind;
-      stuck_bit = 5 * kind;
-      stuck_value = kind[0];
-      bist_pass(1'b1, $sformatf("stuck-bit kind %0d", kind));
+    for (int m = 0; m < 9; m++) begin
+      for (int value = 0; value < 2; value++) begin
+        plant_stuck(instances[m], (7 * m + 19 * value + 3) % rows[m], (37 * m + 11 * value + 5) % widths[m],
+                    value[0]);
+        bist_pass(1'b1, $sformatf("%s stuck-at-%0d", instances[m], value));
+      end
     end
-    stuck_kind = 0;
+    clear_stuck();
 
     // the macros work again in functional mode
     map_range(region(2, 2, 2), 16, 100, 0, 100, UPPER);
@@ -853,12 +892,15 @@ module pmh_tb;
   task automatic run_reset_main();
     logic [35:0] base;
     logic [35:0] locked_vpn;
+    logic [35:0] fdt;
     logic [31:0] data;
+    logic [31:0] pb_hits_before;
     logic error;
     longint released;
     longint accepted_before;
+    longint waits_before;
 
-    watchdog_cycles = 10000;
+    watchdog_cycles = 20000;
     base = region(4, 4, 4);
     map_range(base, 256, 60, 30, 90, UPPER);
     locked_vpn = base + 36'd300;
@@ -929,6 +971,7 @@ module pmh_tb;
     store_wait(locked_vpn);
     train(16'h0321, base + 36'd5);
     accepted_before = requests_accepted;
+    waits_before = store_waits_accepted;
     @(negedge clk);
     rst_n = 1'b1;
     released = cycle;
@@ -943,6 +986,10 @@ module pmh_tb;
         end
       end
       begin
+        repeat (2) @(negedge clk);
+        if (requests_accepted != accepted_before || store_waits_accepted != waits_before) begin
+          fail("a request is taken at the first or second clk edge after rst_n rises, while the domain is in reset");
+        end
         while (requests_accepted == accepted_before && cycle < released + 40) begin
           @(posedge clk);
         end
@@ -990,6 +1037,103 @@ module pmh_tb;
       apb_write(REG_FDT_THRESHOLD, 32'd5);
       apb_expect(REG_FDT_THRESHOLD, 32'd5, 32'h1F);
     end
+
+    // a two-cycle rst_n pulse during a clk-domain apb write undoes the write, and the clk side must not serve
+    // the request again after the reset
+    for (int delay = 1; delay < 9; delay += 2) begin
+      fork
+        begin
+          logic [31:0] unused;
+          logic write_error;
+          apb_access(1'b1, REG_FDT_THRESHOLD, 32'd13, unused, write_error);
+        end
+        begin
+          repeat (3) @(posedge pclk);
+          #(delay * 1.0);
+          rst_n = 1'b0;
+          repeat (2) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (14) @(posedge pclk);
+      apb_expect(REG_FDT_THRESHOLD, 32'd4, 32'h1F);
+    end
+
+    // every counter is raised from reset to 2 and distance +1 then to 31, which halves the others to 1 and +1
+    // to 15, so all fourteen distances reach the prefetch buffer at threshold 0, and after one more raise
+    // each only +1 reaches it at threshold 2
+    fdt = region(4, 9, 0);
+    map_range(fdt, 512, 100, 0, 100, UPPER);
+    warm_counters();
+    apb_read(REG_PB_HIT_COUNT, pb_hits_before);
+    walk_lines(fdt, 1);
+    walk_lines(fdt + 36'd15, 1);
+    for (int j = 1; j < 15; j++) begin
+      lookup_expecting(OP_LOAD, fdt + 36'(j), 1);
+    end
+    wait_quiet(2000);
+    for (int batch = 0; batch < 4; batch++) begin
+      int lines;
+      lines = batch < 3 ? 8 : 5;
+      walk_lines(fdt + 36'(16 + 64 * batch), lines);
+      for (int k = 0; k < lines; k++) begin
+        lookup_expecting(OP_LOAD, fdt + 36'(16 + 64 * batch + 8 * k + 1), 1);
+      end
+      wait_quiet(2000);
+    end
+    check_counter(REG_PB_HIT_COUNT, pb_hits_before, 43, "PB_HIT_COUNT while the counters are raised");
+    walk_lines(fdt + 36'd248, 1);
+    walk_lines(fdt + 36'd263, 1);
+    for (int j = 249; j < 263; j++) begin
+      lookup_expecting(OP_LOAD, fdt + 36'(j), 1);
+    end
+    wait_quiet(2000);
+    apb_write(REG_FDT_THRESHOLD, 32'd2);
+    walk_lines(fdt + 36'd264, 1);
+    walk_lines(fdt + 36'd279, 1);
+    cache_latency_min = 30;
+    cache_latency_max = 40;
+    for (int j = 265; j < 272; j++) begin
+      lookup_expecting(OP_LOAD, fdt + 36'(j), j == 265 ? 1 : 0);
+    end
+    wait_quiet(2000);
+    for (int j = 272; j < 279; j++) begin
+      lookup_expecting(OP_LOAD, fdt + 36'(j), 0);
+    end
+    wait_quiet(2000);
+    cache_latency_min = 2;
+    cache_latency_max = 10;
+
+    // with test_mode high each domain is reset straight from its pin
+    apb_write(REG_FDT_THRESHOLD, 32'd9);
+    apb_write(REG_SCRATCH, 32'h0000_0A5A);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(6);
+    if (l2t_req_ready !== 1'b0 || st_wait_ready !== 1'b0) begin
+      fail("l2t_req_ready or st_wait_ready high while rst_n is low in test mode");
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(6);
+    @(negedge clk);
+    test_mode = 1'b0;
+    @(posedge pclk);
+    #1.0;
+    test_mode = 1'b1;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    #1.0;
+    test_mode = 1'b0;
+    repeat (12) @(posedge pclk);
+    apb_expect(REG_SCRATCH, 32'd0, 32'hFFFF_FFFF);
+    apb_expect(REG_FDT_THRESHOLD, 32'd4, 32'h1F);
   endtask
 
   task automatic check_counter(input logic [11:0] address, input logic [31:0] count_before, input int rise,
@@ -1089,6 +1233,23 @@ module pmh_tb;
     apb_expect(REG_WALK_COUNT, 32'd10, 32'hFFFF_FFFF);
     apb_expect(REG_SQ_HIT_COUNT, 32'd4, 32'hFFFF_FFFF);
     apb_expect(REG_STATUS, 32'd0, 32'h7FF);
+
+    // a sampling-table hit frees its entry, so the page misses when looked up again, in each of the 32 sets
+    // the target's own walk inserts every word of its line except the target
+    apb_write(REG_FDT_THRESHOLD, 32'd31);
+    apb_read(REG_SQ_HIT_COUNT, count_before);
+    for (int target = 0; target < 8; target++) begin
+      walk_lines(base + 36'(256 + 32 * target + (target + 1) % 8), 4);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int block = 0; block < 4; block++) begin
+          lookup(OP_LOAD, base + 36'(256 + 32 * target + 8 * block + target));
+        end
+        wait_quiet(2000);
+        wait_cycles(40);
+      end
+    end
+    check_counter(REG_SQ_HIT_COUNT, count_before, 32, "SQ_HIT_COUNT after one hit and one later lookup in each set");
+    apb_write(REG_FDT_THRESHOLD, 32'd4);
 
     // stride training: the fourth and later events of a steady stride issue a prefetch walk, whose target goes to
     // the prefetch buffer
@@ -1243,12 +1404,36 @@ module pmh_tb;
                    table_changes, unlocks));
   endtask
 
+  // a store walk held at its leaf read, and dirty-waits for its page on consecutive cycles around the response
+  task automatic join_burst(input logic [35:0] vpn, input int length, output longint replay_reads);
+    longint start;
+    longint reads_before;
+    hold_line = 1'b1;
+    lookup(OP_STORE, vpn);
+    start = cycle;
+    while (!held_line_pending && cycle < start + 400) begin
+      @(posedge clk);
+    end
+    wait_cycles(3);
+    @(negedge clk);
+    for (int k = 0; k < length; k++) begin
+      store_wait(vpn);
+    end
+    repeat (4) @(negedge clk);
+    reads_before = plain_reads;
+    hold_line = 1'b0;
+    wait_quiet(1000);
+    replay_reads = plain_reads - reads_before;
+  endtask
+
   task automatic run_replay_order();
     logic [35:0] base;
     logic [35:0] cases [12];
     longint start;
     logic [35:0] vpn;
     longint unlocks_before;
+    longint replay_reads;
+    int joined;
 
     watchdog_cycles = 20000;
     base = region(8, 8, 8);
@@ -1300,6 +1485,7 @@ module pmh_tb;
         set_entry(vpn, 0, entry_of(vpn, 0) & ~FLAG_P);
       end
     end
+    map_range(region(8, 20, 0), 16, 100, 100, 100, UPPER);
 
     // every kind of end, in order, with release back-pressure
     release_ready_percent = 50;
@@ -1371,6 +1557,31 @@ module pmh_tb;
       wait_quiet(1000);
     end
 
+    // the longest burst of dirty-waits that needs no replay walk ends with a wait joined in the cycle of the
+    // store walk's end report, and that report alone must release it
+    vpn = region(8, 20, 0);
+    held_line = line_of(path_address(vpn, 0));
+    joined = 0;
+    for (int length = 1; length < 10; length++) begin
+      join_burst(vpn, length, replay_reads);
+      if (replay_reads == 0) begin
+        joined = length;
+      end
+    end
+    if (joined == 0 || joined == 9) begin
+      fail($sformatf("bursts of 1 to 9 dirty-waits around a store walk's end: %0d join it", joined));
+    end
+    note($sformatf("the first %0d dirty-waits of a burst join the store walk", joined));
+
+    // one such burst for every replay-queue entry, an odd number of entries a round
+    for (int round = 0; round < 32; round++) begin
+      if (joined % 2 == 0) begin
+        store_wait(vpn + 36'd8);
+        wait_quiet(1000);
+      end
+      join_burst(vpn, joined, replay_reads);
+    end
+
     // an entry changed between the walk's read and its read_locked is unlocked and walked again
     change_on_read_locked = 1'b1;
     change_keeps_present = 1'b0;
@@ -1422,6 +1633,7 @@ module pmh_tb;
     logic [35:0] base;
     logic [35:0] vpn;
     logic [35:0] other;
+    int blocker;
     logic [39:0] new_table_frame;
     logic [63:0] entry;
     longint start;
@@ -1454,7 +1666,7 @@ module pmh_tb;
     // entries under an upper level without RW and US and with NX keep those rights
     other = region(11, 4, 4);
     map_range(other, 128, 100, 100, 100, FLAG_P | FLAG_A | FLAG_NX);
-    fill_prefetch_buffer(other, 2);
+    walk_lines(other, 2);
     expect_hits(other, 1, 1);
     for (int j = 9; j < 16; j++) begin
       lookup(j % 2 == 0 ? OP_LOAD : OP_STORE, other + 36'(j));
@@ -1477,6 +1689,47 @@ module pmh_tb;
     wait_quiet(2000);
     cache_latency_min = 2;
     cache_latency_max = 5;
+
+    // the same on each walker in turn, with the lower walkers held on read_locked responses, and a store to
+    // such an entry is walked and fails as not writable
+    invalidate_all();
+    other = region(11, 5, 5);
+    map_range(other, 64, 100, 100, 100, FLAG_P | FLAG_A | FLAG_NX);
+    map_range(region(11, 6, 6), 224, 0, 0, 100, UPPER);
+    blocker = 0;
+    for (int w = 0; w < 8; w++) begin
+      longint locked_before;
+      locked_before = read_locked_requests;
+      hold_locked_responses = 1'b1;
+      for (int b = 0; b < w; b++) begin
+        lookup(OP_LOAD, region(11, 6, 6) + 36'(8 * blocker));
+        blocker++;
+      end
+      start = cycle;
+      while (read_locked_requests - locked_before < longint'(w) && cycle < start + 400) begin
+        @(posedge clk);
+      end
+      if (read_locked_requests - locked_before < longint'(w)) begin
+        fail($sformatf("%0d of %0d walkers hold a read_locked before the walk on walker %0d",
+                       read_locked_requests - locked_before, w, w));
+      end
+      wait_cycles(60);
+      vpn = other + 36'(8 * w);
+      lookup(OP_LOAD, vpn);
+      start = cycle;
+      while (!fill_cycle_of.exists(vpn) && cycle < start + 400) begin
+        @(posedge clk);
+      end
+      wait_cycles(40);
+      lookup_expecting(OP_LOAD, vpn + 36'd1, 1);
+      lookup_expecting(OP_STORE, vpn + 36'd2, 0);
+      start = cycle;
+      while (!(fill_cycle_of.exists(vpn + 36'd1) && fill_cycle_of.exists(vpn + 36'd2)) && cycle < start + 400) begin
+        @(posedge clk);
+      end
+      hold_locked_responses = 1'b0;
+      wait_quiet(2000);
+    end
 
     // a page in the prefetch buffer changes, and its lookup follows the invalidation on the next edge
     vpn = base + 36'd3;
@@ -1652,7 +1905,7 @@ module pmh_tb;
     cache_latency_min = 2;
     cache_latency_max = 4;
     map_range(base + 36'd64, 64, 100, 0, 100, UPPER);
-    fill_prefetch_buffer(base + 36'd64, 8);
+    walk_lines(base + 36'd64, 8);
     cache_latency_min = 6;
     cache_latency_max = 12;
     for (int i = 0; i < 6; i++) begin

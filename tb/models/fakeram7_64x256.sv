@@ -8,11 +8,16 @@ module fakeram7_64x256 (
 );
 
   logic [255:0] memory [64];
+  int number;
+
+  initial begin
+    number = pmh_bench_pkg::macro_number($sformatf("%m"));
+  end
 
   function automatic logic [255:0] planted(logic [255:0] word, logic [5:0] address);
     logic [255:0] result;
     result = word;
-    if (pmh_bench_pkg::stuck_kind == 1 && pmh_bench_pkg::stuck_address == int'(address)) begin
+    if (number == pmh_bench_pkg::stuck_macro && pmh_bench_pkg::stuck_address == int'(address)) begin
       result[pmh_bench_pkg::stuck_bit] = pmh_bench_pkg::stuck_value;
     end
     return result;

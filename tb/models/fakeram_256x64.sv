@@ -8,11 +8,16 @@ module fakeram_256x64 (
 );
 
   logic [63:0] memory [256];
+  int number;
+
+  initial begin
+    number = pmh_bench_pkg::macro_number($sformatf("%m"));
+  end
 
   function automatic logic [63:0] planted(logic [63:0] word, logic [7:0] address);
     logic [63:0] result;
     result = word;
-    if (pmh_bench_pkg::stuck_kind == 2 && pmh_bench_pkg::stuck_address == int'(address)) begin
+    if (number == pmh_bench_pkg::stuck_macro && pmh_bench_pkg::stuck_address == int'(address)) begin
       result[pmh_bench_pkg::stuck_bit] = pmh_bench_pkg::stuck_value;
     end
     return result;

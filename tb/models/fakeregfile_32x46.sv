@@ -11,11 +11,16 @@ module fakeregfile_32x46 (
 );
 
   logic [45:0] memory [32];
+  int number;
+
+  initial begin
+    number = pmh_bench_pkg::macro_number($sformatf("%m"));
+  end
 
   function automatic logic [45:0] planted(logic [45:0] word, logic [4:0] address);
     logic [45:0] result;
     result = word;
-    if (pmh_bench_pkg::stuck_kind == 4 && pmh_bench_pkg::stuck_address == int'(address)) begin
+    if (number == pmh_bench_pkg::stuck_macro && pmh_bench_pkg::stuck_address == int'(address)) begin
       result[pmh_bench_pkg::stuck_bit] = pmh_bench_pkg::stuck_value;
     end
     return result;
