@@ -797,32 +797,36 @@ runs are selected by ``+test=NAME``.
      - Every walker busy with accessed and dirty updates, prefetch on, a lookup every cycle. Walks with A clear at
        PML4E, PDPTE and PDE, and entries V and V + 1 of one line both with A clear. Gives the activity for power.
    * - ``hit_stream``
-     - Warms the PB, waits until no insert is pending, then offers at least 200 PB-hit lookups on consecutive cycles
-       with ``l2t_fill_ready`` high. Prints the FIGURE lines below.
+     - Fills every PB set with eight lines and checks the tree-PLRU victims. Then warms the PB, waits until no insert
+       is pending, and offers at least 200 PB-hit lookups on consecutive cycles with ``l2t_fill_ready`` high. Prints
+       the FIGURE lines below.
    * - ``partial_load``
      - Prefetch off, two walks in flight. Gives the activity for power.
    * - ``idle``
      - Clock running, no requests. Gives the activity for power.
    * - ``mbist``
-     - A full BIST run with clean macro models, then one with a stuck bit planted in a macro model, which must be
-       found.
+     - A full BIST run with clean macro models, then one run for each of the nine macro instances with a stuck-at-0
+       and one with a stuck-at-1 planted in that instance alone, each of which must be found.
    * - ``reset_main``
      - ``rst_n`` alone in mid-traffic with a lock held and an APB access in flight, then a walk and an APB access in
-       the first cycle allowed after release.
+       the first cycle allowed after release. Two-cycle ``rst_n`` pulses during an APB write, both resets pulsed with
+       ``test_mode`` high, and FDT counters halved at saturation.
    * - ``apb``
      - Register map, reset values, read-only writes, unmapped addresses. ``presetn`` alone with a ``clk``-domain write
-       in flight, and an access right after release.
+       in flight, and an access right after release. An SQ hit in every set, counted once.
    * - ``snoop_retry``
      - A snoop in every phase of a locked update, including the cycles around the read_locked response and the
        cycle of the unlock. A page-table entry changed between the plain read and the read_locked, so that the walk
        restarts with one end report.
    * - ``replay_order``
      - Dirty-waits with every kind of walk end (write_unlock, A and D found set, not present at each level, not
-       writable), a join at the edge of the final request, a full queue and ``st_rel_ready`` held low.
+       writable), a join at the edge of the final request and one in the cycle of the end report on every queue
+       entry, a full queue and ``st_rel_ready`` held low.
    * - ``invalidation``
      - A lookup of X accepted one edge before an invalidation while the PB holds X, a lookup of V on the edge after
        one, an older miss behind a root change, an invalidation one cycle after a walk that leaves a PDC fill queued,
-       and a root frame at or above physical address 2\ :sup:`48`.
+       and a root frame at or above physical address 2\ :sup:`48`. Each walker walks under a read-only upper level,
+       and its free neighbours must fill without RW or be walked to a not-writable end.
    * - ``backpressure``
      - Every walker busy, ``l2t_fill_ready`` low for 8 or more cycles during a hit stream, ``cache_req_ready`` and
        ``st_rel_ready`` held low. Every transfer counted once.
