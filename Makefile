@@ -148,12 +148,14 @@ $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha | $(SLOW_LIBS) $(FAST_L
 	$(call run_openroad,flow/eco.tcl,eco)
 	@cat $(@D)/eco.txt
 
-$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN_NAME).odb
-	$(call stamp,FINAL,flow/final.tcl flow/stream.py flow/corners.tcl $(SDC_FILE) $(BUILD)/eco/$(DESIGN_NAME).odb)
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN_NAME).odb
+	$(call stamp,FINAL,flow/final.tcl flow/stream.py flow/corners.tcl $(SDC_FILE) $(BUILD)/route/$(DESIGN_NAME).odb)
 
 $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_openroad,flow/final.tcl,final)
 	@cat $(@D)/final.txt
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views
+
+include flow/views.mk

@@ -37,7 +37,7 @@ store ports and 4 ns on APB, scan and BIST.
 Placement
 ---------
 
-The block is a rectangle near 172 x 143 um (*estimate* until the first synthesis fixes it), 1.2 wide to 1 high. The
+The block's die is 164.16 x 137.16 um (core 162.0 x 135.0 um), 1.2 wide to 1 high. The
 L2-TLB port sits on the west edge, the cache and snoop port on the east edge above y = 20 um, the load and store ports
 on the north edge, and APB, scan, BIST, clocks and resets on the south edge, with ``clk`` near its middle. The
 20 x 20 um corner at the southeast is left free for the core's process monitor and droop detector. The block holds no
@@ -91,37 +91,75 @@ Memory BIST
 Hand-off views
 --------------
 
+``make views`` writes the views below into ``build/pmh/views`` from the final database. A view is written again
+when the content of one of its inputs changes (the final database, ``flow/views.tcl``, the constraints or the
+extraction rules). Each timing model comes from an openroad session that loads one corner only, because with several
+corners loaded OpenSTA gives the fast model the slow corner's clock-to-output delays.
+
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 24 46 30
 
-   * - View
+   * - File
      - Content
-     - State
-   * - GDS
-     - Final layout of the block with the kit's macros placed
-     - To come from the routed database
-   * - LEF
-     - Abstract with outline, pins on their edges and layers, keep-out and obstructions up to M9
-     - To come
-   * - Liberty
-     - Timing model at the SS, TT and FF corners, with the port budgets as arcs to and from the port registers
-     - To come
-   * - Netlist
-     - Final netlist with scan chains stitched
-     - To come
-   * - SPEF
-     - Extracted parasitics of the final layout
-     - To come
-   * - SDC
-     - Constraints for each mode (``func``, ``shift``, ``capture``, ``mbist``), arranged by clock and interface
-     - To come
+     - How it is made
+   * - ``pmh_top.gds``
+     - Final layout with fill. The kit's SRAM macros have no layout and stay empty cells.
+     - Streamed by KLayout in the final stage, then copied
+   * - ``pmh_top.lef``
+     - Abstract with the outline, every signal pin on its edge and layer, VDD and VSS, and obstructions on each layer
+       the block uses, the keep-out's blockage on M1 to M4 included
+     - ``write_abstract_lef``
+   * - ``pmh_top.v``
+     - Final netlist with scan chains, clock tree and repair buffers, without fill and well taps
+     - ``write_verilog``
+   * - ``pmh_top_slow.lib``, ``pmh_top_fast.lib``, ``pmh_top_typical.lib``
+     - Timing model of the functional mode at SS (0.63 V, 100 C), FF and TT: setup and hold arcs at the inputs,
+       clock-to-output arcs at the outputs, and the clock tree latency at ``clk`` and ``pclk``
+     - ``write_timing_model``, one session a corner, on that corner's extracted parasitics
+   * - ``pmh_top_slow.spef``, ``pmh_top_fast.spef``, ``pmh_top_typical.spef``
+     - Extracted parasitics of the routed block
+     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
+   * - ``pmh_top_func.sdc``, ``pmh_top_shift.sdc``, ``pmh_top_capture.sdc``, ``pmh_top_mbist.sdc``
+     - Constraints of each mode as the tools read them, in ps and fF
+     - ``write_sdc`` after reading ``constraints/pmh.sdc`` with ``MODE`` set, on the slow and fast parasitics
 
-Not yet delivered
------------------
+The timing models carry neither the block's OCV derate (5%, and 10% on the SRAM macros) nor clock uncertainty, so
+the core applies both to the ``pmh_top`` cell. They are written from the constraints without ``set_driving_cell``,
+because the board driver at ``clk`` would otherwise be counted into every arc. Their arcs are those of the functional
+mode:
 
-The port list and the encodings of the request, fill and cache operations exist. The unit RTL, the reference model,
-the testbench, the protocol models, the constraints, the flow scripts and every hand-off view are still to be
-delivered. Nothing has been synthesized, placed or signed off, so the core size, cell count, flop count and power
-figures in these documents are the plan's estimates. The power figures for the walk-storm, partial-load and idle
-workloads and the IR map come with the first full sign-off run.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Ports
+     - Arcs
+   * - ``clk``, ``pclk``
+     - Clock tree latency, least and greatest
+   * - Every other input with a budget (760 bits)
+     - Setup and hold to ``clk`` or ``pclk``. ``rst_n`` and ``presetn`` have setup only, since their hold is a false
+       path.
+   * - Every output (284 bits), ``scan_out`` included
+     - Clock to output from ``clk`` or ``pclk``, as a table over the load
+   * - ``test_mode``, ``scan_en``, ``bist_mode``
+     - None, since case analysis holds them in the functional mode
+   * - ``scan_in``
+     - None, since it is a false path outside shift
+   * - ``l2t_req_data[52:41]``
+     - None, since the PCID field is never read
+
+The SDC files hold every constraint in its resolved form, one port at a time, so they can be read without the
+project's scripts. Each port budget refers to the clock pin of one register near the mean clock arrival
+(``-reference_pin``). That register is chosen with the slow and fast corners loaded together, whereas sign-off
+chooses it at each corner alone, so a port's slack can differ from sign-off's by a fraction of a picosecond.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same values, and the slow corner's
+maximum RC is the same as the fast corner's minimum.
+
+Status
+------
+
+The views above come from the flow's final database. The block is not signed off, and the figures that the views
+rest on (timing, power, IR) stand in the README's table of targets with the run that made them. The SRAM views are
+the kit's typical-only fake memories, so every macro timing and power figure is an *estimate*.

@@ -1,0 +1,43 @@
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow fast typical
+VIEW_MODES = func shift capture mbist
+VIEW_DATABASE = $(BUILD)/final/$(DESIGN_NAME).odb
+# the timing models are of the functional mode
+VIEWS_MODEL_MODE = func
+
+.PHONY: views
+
+views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).gds \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib $(VIEWS)/$(DESIGN_NAME)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
+
+# abstract and netlist
+# CORNER and MODE choose what a session writes, so none is taken from the caller's environment
+$(VIEWS)/abstract.sha: FORCE | $(VIEW_DATABASE)
+	$(call stamp,VIEWS,flow/views.tcl $(VIEW_DATABASE))
+
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(VIEWS)/abstract.sha
+	env -u CORNER -u MODE $(call run_openroad,flow/views.tcl,abstract)
+
+# parasitics and timing model, one session a corner
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner).sha): $(VIEWS)/%.sha: FORCE | $(VIEW_DATABASE)
+	$(call stamp,VIEWS,flow/views.tcl $(SDC_FILE) $(VIEW_DATABASE) $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(VIEWS)/%.sha | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	CORNER=$* MODE=$(VIEWS_MODEL_MODE) $(call run_openroad,flow/views.tcl,$*)
+
+# constraints, one session a mode, on the slow and fast parasitics
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sha): $(VIEWS)/%.sha: FORCE | $(VIEWS)/$(DESIGN_NAME)_slow.spef \
+    $(VIEWS)/$(DESIGN_NAME)_fast.spef
+	$(call stamp,VIEWS,flow/views.tcl $(SDC_FILE) $(VIEW_DATABASE) $(VIEWS)/$(DESIGN_NAME)_slow.spef \
+	  $(VIEWS)/$(DESIGN_NAME)_fast.spef)
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(VIEWS)/%.sha | $(SLOW_LIBS) $(FAST_LIBS)
+	env -u CORNER MODE=$* $(call run_openroad,flow/views.tcl,$*)
+
+# layout, as the final stage streamed it
+$(VIEWS)/gds.sha: FORCE | $(VIEW_DATABASE)
+	$(call stamp,VIEWS,$(BUILD)/final/$(DESIGN_NAME).gds)
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(VIEWS)/gds.sha
+	cp $(BUILD)/final/$(DESIGN_NAME).gds $@
