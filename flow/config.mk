@@ -83,6 +83,9 @@ export ROUTE_BOTTOM_LAYER = M2
 export ROUTE_TOP_LAYER = M7
 export ROUTE_CLOCK_BOTTOM_LAYER = M4
 export GRT_ADJUSTMENT = 0.25
+# percent; r6 had 120 pins up to 18% over the slew limit on extracted wires that passed at global route
+export GRT_SLEW_MARGIN = 25
+export GRT_CAP_MARGIN = 15
 # ps kept at global route for what detailed routing and extraction take back
 export GRT_SETUP_MARGIN = 25.0
 export GRT_HOLD_MARGIN = 5.0
@@ -90,11 +93,6 @@ export GRT_HOLD_MARGIN = 5.0
 export GRT_START_WNS_PS = 55
 # the router stops after its regular passes, since its stubborn-tile passes grew to 39 GB here
 export DRT_ITERATIONS = 10
-
-# eco
-# the routed database is repaired on its extracted wires, with margins for the slow and fast views' spread
-export ECO_SETUP_MARGIN = 5.0
-export ECO_HOLD_MARGIN = 5.0
 
 # final
 # the fill takes the threshold implant of its neighbours, so each flavour has its own

@@ -73,4 +73,7 @@ proc free_test_pins {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   # both pins are static within every mode, where sign-off holds them by case analysis
   set_false_path -from [get_ports {scan_en test_mode}]
+  # the scan inputs keep their hold check, which binds in shift, so the first flop of each chain is repaired too
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  set_false_path -setup -from [get_ports {scan_in[*]}]
 }

@@ -19,7 +19,8 @@ tee -variable routed {global_route -congestion_iterations 100 -allow_congestion 
 # repair on global-route parasitics, then the changed nets are routed again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# global-route wires read shorter than the extracted ones, so slew and load are repaired with a margin
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Setup at SS (0.63 V, 100 C) in ``func`` with 5% OCV and 30 ps uncertainty, hold at FF with 8 ps, from the flow's own
-reports (not sign-off's). Utilization is the specification's starting utilization: cell area after the scan swap over
+Setup at SS (0.63 V, 100 C) in ``func`` with 5% OCV and 30 ps uncertainty, hold at FF with 8 ps. Runs r1 to r5 give
+the flow's own reports, and r6 on gives sign-off's worst figure over the four modes and three corners. Utilization is the specification's starting utilization: cell area after the scan swap over
 the core less the macros with halos and the keep-out. A dash means the stage was not reached.
 
 .. list-table::
@@ -88,3 +88,13 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 46,254
      - 6,993
      - clock-tree
+   * - r6
+     - final, GDS, full sign-off
+     - +3.3
+     - 0
+     - -63.6 (shift), +0.9 (func)
+     - 0
+     - 0
+     - 45,332
+     - 7,016
+     - route-r6
