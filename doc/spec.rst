@@ -22,6 +22,9 @@ at its ports and registers is defined in the Hedgehog-PMH Interface. This docume
 floorplan, clocking, power and timing budgets, and the verification plan. Figures marked *estimate* come from the plan
 and are replaced by measured ones as the runs are made.
 
+The RTL is frozen as of commit 867e8e3, the RTL of the first run to reach GDS and a full sign-off. A later change to
+the RTL needs a reason from a report, a review or a failing test, and its commit names that reason.
+
 Names
 -----
 

@@ -7,44 +7,52 @@ translations into a 256-entry prefetch buffer: the free neighbour entries of eac
 free-distance table and a sampling table as in "Pushing the envelope on free TLB prefetching", section I-A2, and the
 walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 MHz with nine SRAM macros.
 
-![placed design](runs/placed.png)
+![final layout of run r6](runs/final.png)
 
-The design is **not signed off**: no full `signoff run` has been made yet, because detailed routing has not finished.
-The table gives the targets against the latest measured figures. Run r5 ran the flow scripts committed in 89ce55e on the RTL of
-commit 98f9b62; the bench figures come from `signoff run --only lock,design,bench` on commit fdfda3f. Flow
-figures are the flow's own reports, not sign-off's.
+The design is **not signed off**. Run r6 (the flow of commit dde9dd8 with the final stage reading the routed
+database, RTL of commit 867e8e3) reached GDS, and `signoff run signoff/pmh.toml` on it passed every check but two:
+hold in shift mode on nine scan-input paths and slew on 119 pins of five nets. Both have a fix in the flow that a
+further run must confirm. The table gives sign-off's figures for r6 unless it names another source.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock, setup at SS, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | +20.6 ps placed; -8.6 ps (TNS -160.6 ps) after the clock tree | r5 | open |
-| hold at FF, 8 ps | slack >= 0 | -7.6 ps after the clock tree | r5 | open |
-| port budgets, modes, exceptions | as the limits | `signoff --early`: sdc, constrained, exceptions pass in all four modes | r5 | closed before routing |
-| lookup throughput | <= 1.0 cycle a lookup over >= 200 PB hits | 224 lookups in 224 cycles | bench hit_stream | closed |
-| PB-hit latency | <= 4 cycles | 4 | bench hit_stream | closed |
-| standard cells | about 50,000 (ceiling 100,000) | 43,490 synthesized, 46,254 after the tree (WALKERS = 8) | r5 | recorded |
-| starting utilization, aspect | 54%, about 1.2:1 | 54.20%, 162 x 135 um, 1.200 | r5 | closed |
-| keep-out, pin sides, macro orientation, layers | as the plan | floorplan check passes | r5 | closed |
-| SLVT share | <= 32% of cells | 0% placed | r5 | closed so far |
-| flops behind clock gates | >= 92% | 98.6% | r4, scripts/check_cells.tcl | closed so far |
-| signal routing | M1 to M7 | global route on M2 to M7 without overflow | r5 | detailed route open |
-| static IR drop | <= 2.4% at walk-storm power (3% at 1.25 times) | estimate at floorplan: VDD 1.48%, VSS 1.87% | r5 | estimate only |
-| idle power | <= 15% of walk-storm | not measured | | open |
-| partial-load power | <= 40% of walk-storm | not measured | | open |
-| testbench | every run passes | 12 of 12 pass | bench | closed |
-| mutants | 85% of 30, 70% of 20 in control | 76.7%, 75% | runs/mutants.rst | open |
-| DRC, LVS, GDS | no error beyond a stock block's | not reached | | open |
+| main clock, setup at SS, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | +3.3 ps (func, capture, mbist at SS) | r6 | closed |
+| hold, 8 ps uncertainty | slack >= 0 | +0.9 ps func at FF; -63.6 ps shift at SS on 9 scan_in paths | r6 | open |
+| port budgets, modes, exceptions | as the limits | sdc, constrained, exceptions pass in all four modes; port skew 55.0 ps of 55.6 | r6 | closed |
+| clock-pin slew | 60 ps at TT | 40.3 ps | r6 | closed |
+| slew on signal pins | Liberty's 320 ps | 119 pins over, worst 377 ps at SS | r6 | open |
+| lookup throughput | <= 1.0 cycle a lookup over >= 200 PB hits | 224 lookups in 224 cycles | r6, bench | closed |
+| PB-hit latency | <= 4 cycles | 4 | r6, bench | closed |
+| standard cells | about 50,000 (ceiling 100,000) | 43,321 synthesized, 45,332 placed (WALKERS = 8) | r6 | closed |
+| starting utilization, aspect | 54%, about 1.2:1 | 54.22%, 162 x 135 um core, 1.200 | r6, floorplan check | closed |
+| keep-out, pin sides, macro orientation, layers | as the plan | floorplan check 8 of 8 | r6 | closed |
+| SLVT share | <= 32% of cells | 0.7% | r6, scripts/check_cells.tcl | closed |
+| flops behind clock gates | >= 92% | 98.6% | r6, scripts/check_cells.tcl | closed |
+| signal routing | M1 to M7 | M2 to M7, no router violation | r6 | closed |
+| static IR drop | <= 2.4% at walk-storm power (3% at 1.25 times) | VDD 0.99%, VSS 0.87% at 67.3 mW (*estimate*: typical-only macro views) | r6 | closed |
+| idle power | <= 15% of walk-storm | not measured yet by the project's power script | | open |
+| partial-load power | <= 40% of walk-storm | not measured yet by the project's power script | | open |
+| DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | r6 | closed |
+| testbench, gate-level, equivalence | every run passes | bench 12 of 12, gatesim, equiv and rtl pass | r6 | closed |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 93.3%, 95% | r6 | closed |
+| scan chains | 16, shift through every chain | scripts/scan_shift.py passes on the final netlist | r6 | closed |
+| control outputs after reset | never unknown | scripts/reset_xcheck.py passes on RTL and final netlist | r6 | closed |
 
-The IR figure is an estimate: it rests on an activity of 0.15, no clock tree, and macros counted at 4 mW each. What is
-open, with its reason, stands in signoff/pending.
+Macro power is the kit's Liberty figure plus 4 mW a macro (61.5 mW in all), so every power and IR figure is an
+estimate. What is open, with its reason, stands in signoff/pending. The RTL is frozen as of commit 867e8e3: a later
+RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/pmh.toml --only lock,design,bench,mutants` |
+| `make test` | the test command: `signoff run signoff/pmh.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | the Murphi models of the locked update and of the lookup pipeline (rumur) |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under build/pmh/ |
-| `make stitch`, `cts`, `route`, `final` | scan chains, clock tree, routing, fill and GDS |
+| `make stitch`, `cts`, `grt`, `route`, `final` | scan chains, clock tree, global and detailed routing, fill and GDS |
+| `make views` | the hand-off views: LEF, netlist, Liberty and SPEF for each corner, SDC for each mode, GDS |
+| `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` and the project's own checks |
+| `make own-checks` | floorplan, cell, scan-shift, reset, power and IR checks of the project's own |
 | `make ci-flow` | the flow through placement with the floorplan check and `signoff run --early` |
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator 5,
@@ -61,6 +69,7 @@ Icarus Verilog, KLayout, rumur, and the ASAP7 platform of OpenROAD-flow-scripts 
 | constraints/ | the SDC for the four modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their settings |
 | scripts/ | the project's own checks |
+| tests/ | testbenches, models and bad inputs of the project's own checks |
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, models |
 | runs/ | the run table and a record of each run that decided something |
