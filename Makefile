@@ -73,6 +73,13 @@ reset-xcheck: $(BUILD)/final/$(DESIGN_NAME).odb
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py $(BUILD)/final/$(DESIGN_NAME).v
 
+# standard-cell power of three workloads with the idle and partial-load ratios, then the IR map at 1.25 times
+power: $(BUILD)/final/$(DESIGN_NAME).odb
+	python3 scripts/power.py $(BUILD)
+
+ir: power
+	python3 scripts/ir.py $(BUILD)
+
 $(LIB_COPY)/%.lib:
 	@mkdir -p $(@D)
 	@if [ -f $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz ]; then gzip -dc $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz > $@; else cp $(PLATFORM_DIR)/lib/NLDM/$*.lib $@; fi

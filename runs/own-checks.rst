@@ -2,7 +2,7 @@ The project's own checks on bad inputs
 ======================================
 
 Each check that the project writes was run once on an input made bad on purpose, in a scratch copy that is not
-kept, and failed as it should. The clean runs are those of r1 to r5.
+kept, and failed as it should. The clean runs are those of r1 to r6.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +43,230 @@ kept, and failed as it should. The clean runs are those of r1 to r5.
      - Seventeen faults planted in the Murphi models
      - Each gives exactly one error (doc/models.rst)
 
-Not yet written: the scan shift simulation through every chain, the four-state simulation after reset, and the power
-and IR scripts on the final netlist. They wait for the routed database.
+The scan shift simulation, the four-state simulation after reset and the power and IR scripts have sections of their
+own below.
 
 ``make ci-flow THREADS=4`` from an empty build folder on the committed scripts passed: the floorplan check 8 of 8,
 and ``signoff run --early`` on the placed database with lock, placement, exceptions, constrained and sdc passing in
 all four modes.
+
+Scan shift and reset simulations
+--------------------------------
+
+``scripts/scan_shift.py`` simulates shift mode in Icarus on a gate-level netlist of ``pmh_top``. The cell models are
+made at run time from the kit's typical Liberty by Yosys ``read_liberty``. That leaves out the clock gates, which use
+``tests/models/asap7_clock_gate.sv``, and the macros use the bench's models. The expected chains are the stitch stage's
+``chains.txt``, with the inversion of each hop taken from the netlist. With ``test_mode`` and ``scan_en`` high, both
+reset pins high, both clocks at 10 ns and every functional input unknown, a random pattern is shifted into all 16
+chains for twice the longest chain plus 32 cycles. Every ``scan_out`` bit is compared with the pattern delayed by the
+listed length, and every scan flop is read at eight cycles once the chains are full, so a flop out of its listed place
+fails even when the chain's length and output are right. The script also requires every clock gate to be open, every
+flop to be clocked from its chain's clock pin, and every SE to come from ``scan_en``.
+
+``scripts/reset_xcheck.py`` runs ``pmh_top`` in Icarus from an all-unknown start, on the RTL of ``design.json`` or on a
+netlist. Valids are low, readies high and data inputs unknown. Both reset pins fall between edges, stay low for 200 ns
+and rise, and the block then idles for 500 ns. Each control output is sampled at every falling edge of its clock from
+the first rising edge after its reset pin fell, 632 ``clk`` and 70 ``pclk`` edges, and must be 0 or 1. The outputs are
+``l2t_req_ready``, ``l2t_fill_valid``, ``cache_req_valid``, ``snoop_rsp_valid``, ``snoop_rsp_retry``,
+``st_wait_ready``, ``st_rel_valid``, ``apb_pready``, ``apb_pslverr``, ``bist_done``, ``bist_fail`` and, since the
+specification gives its reset value, ``apb_prdata``. ``scan_out`` is not checked, because the RTL ties it low and in
+the netlist it is the last flop of a chain, which only a shift makes known.
+
+.. code-block:: sh
+
+   python3 scripts/scan_shift.py build/pmh/final/pmh_top.v
+   python3 scripts/reset_xcheck.py
+   python3 scripts/reset_xcheck.py build/pmh/final/pmh_top.v
+
+The final netlist did not exist yet, so the netlist runs used netlists written by ``write_verilog`` from the
+clock-tree database (48,871 instances, 956 clock gates after cloning) and the global-route database (49,020 instances)
+of the rerun after commit 867e8e3, with that run's ``chains.txt``. Both gave the same results.
+
+.. list-table:: Clean runs
+   :header-rows: 1
+   :widths: 20 30 38 12
+
+   * - Check
+     - Design
+     - Result
+     - Time
+   * - scan_shift
+     - Global-route netlist
+     - PASS. 15 ``clk`` chains of 551 to 554 flops and the ``pclk`` chain of 89, 8,380 flops in their places,
+       1,140 cycles, no inverter between stages, 956 clock gates open
+     - 90 s
+   * - reset_xcheck
+     - RTL at commit 867e8e3
+     - PASS. All 12 outputs unknown before reset, known at every sample after
+     - 1 s
+   * - reset_xcheck
+     - Global-route netlist
+     - PASS, as on the RTL
+     - 15 s
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - scripts/scan_shift.py
+     - Clock-tree netlist with the SI nets of chain 4's flops 200 and 350 swapped
+     - ``chain 4 ... 298 wrong scan_out bits, the output fits length 403, 353 flops out of place``
+   * - scripts/scan_shift.py
+     - Clock-tree netlist with the SI of chain 7's flop 300 left open
+     - ``chain 7 ... 588 wrong scan_out bits, no length fits the output, 253 flops out of place``
+   * - scripts/scan_shift.py
+     - Clock-tree netlist with chain 2's flops 100 and 400 trading places, so length and output stay right
+     - ``chain 2 ... 0 wrong scan_out bits, the output fits length 552, 2 flops out of place``
+   * - scripts/scan_shift.py
+     - Clock-tree netlist with one clock gate's SE tied low
+     - ``1 of 956 clock gates not open in shift``, and chain 12 ``59 wrong scan_out bits``
+   * - scripts/reset_xcheck.py
+     - RTL with the reset of the ``st_rel`` output skid's occupancy removed
+     - ``XCHECK FAIL st_rel_valid unknown at 632 of 632 clk edges, first 0, last 631``
+
+The bad netlists are made by ``tests/cases/break_chains.py`` and the bad RTL by
+``tests/cases/release_reset_removed.patch``, both into a scratch folder that is not kept.
+
+The shift run has no delays, so it does not judge hold on the shift paths, which the sign-off timing does in
+``shift`` mode. Both clocks rise together, which is safe because no chain mixes clocks and the script checks each
+flop's clock pin. Icarus takes a change from 0 to unknown as a rising edge, so a gate with an unknown enable would still
+clock its flops, and the script therefore reads each gate's latched enable. The RTL run is optimistic where an unknown
+value reaches an ``if`` or ``case``, and the netlist run covers that.
+
+Power and IR scripts
+--------------------
+
+``scripts/power.py`` measures the standard-cell power of the three power runs of ``pmh_tb`` (``walk_storm``,
+``partial_load`` and ``idle``) on the final netlist. Verilator builds the bench around the netlist, with cell models
+made at run time from the kit's typical Liberty by Yosys ``read_liberty``, a latch model for each clock gate and the
+bench's macro models. ``tests/power_trace.sv`` instantiates ``pmh_tb`` and traces 1,000 cycles of ``clk``. The bench
+prints no window marks for these runs, so the window opens 500 cycles after the first accepted request (after reset
+in ``idle``), inside each run's traffic loop and clear of the stride table's clearing after reset. OpenROAD then reads
+the final database, ``constraints/pmh.sdc`` in ``func`` mode, the typical cell and macro Liberty, the extracted SPEF
+and the window's activity, and reports power. Standard-cell power is the total less the macro group. The script fails
+when idle exceeds 15% or partial load 40% of walk-storm power, when a run does not end in ``BENCH PASS``, when an
+activity file is missing or unreadable, or when fewer than 90% of the pins take their activity from the trace. It also
+prints the macro power that sign-off counts (review finding R14), each macro's Liberty power in the walk-storm window
+plus the 4 mW of ``signoff/pmh.limits.toml``.
+
+``scripts/ir.py`` solves the static drop of VDD and VSS with ``analyze_power_grid``, fed at the bump points that
+``flow/pdn.tcl`` writes to ``pdn/sources.toml`` (6 VDD and 12 VSS points, each the middle of an M9 strap under a pad).
+The load is 1.25 times the walk-storm power of every cell, from the power run's per-instance table, and for each macro
+1.25 times 4 mW if its enable was high at some point of the window, or 1.25 times 0.3 mW if it stayed low. The session
+reads a cell-less Liberty that sets only the kit's units, so that no instance carries Liberty power and the grid takes
+exactly these loads, and the script fails unless the solver's total equals them. M8 and M9 get 0.4 ohm a square by
+``set_layer_rc``, as in ``flow/pdn.tcl``. The solver gives each cell the current of its power at the nominal 0.7 V, so
+the drop is linear in the load, and the drop at walk-storm power that is printed beside the limit is the solved drop
+divided by 1.25. The script fails above 3% on either rail and writes the worst cell-pin drop of each 2 um bin to
+``ir_map.csv`` and ``ir_map.png``.
+
+.. code-block:: sh
+
+   python3 scripts/power.py                 # BUILD=build/pmh, results in build/pmh/power
+   python3 scripts/ir.py                    # reads build/pmh/power, results in build/pmh/ir
+   POWER_STAGE=route python3 scripts/power.py   # an earlier database, with its own extraction, as an estimate
+   POWER_SIM=0 python3 scripts/power.py         # the traces of the last run again
+
+The clean runs used the final database of run r6 (final read the routed database), in a copy that the flow could
+not overwrite. The power script took 6 minutes, 4.5 of them for Verilator, and the IR script 1.5 minutes. The same
+scripts on r6's routed database, with their own extraction, gave the same figures.
+
+.. list-table:: Power on r6's final database, typical corner, 1,000-cycle windows
+   :header-rows: 1
+   :widths: 20 14 14 14 14 24
+
+   * - Run
+     - Cells (mW)
+     - Clock group (mW)
+     - Of walk-storm
+     - Limit
+     - Lookups accepted / offered
+   * - ``walk_storm``
+     - 6.77
+     - 3.03
+     -
+     -
+     - 159 / 953
+   * - ``partial_load``
+     - 3.61
+     - 2.55
+     - 53.4%
+     - 40%
+     - 64 / 64
+   * - ``idle``
+     - 2.60
+     - 2.37
+     - 38.5%
+     - 15%
+     - 0 / 0
+
+Both ratios fail. 100% of the pins were annotated in each run. In ``idle`` the clock buffers that still toggle, 152
+of them driving the 1,001 clock gates, the ungated flops and the macro clocks, take 2.04 mW and the gates' own clock
+pins 0.34 mW, so the ungated part of the tree alone is 35% of the walk-storm figure.
+
+The nine macros' Liberty power in the walk-storm window is 25.43 mW, about 2.55 mW for each single-port macro and
+4.97 mW for the replay queue's register file, almost all of it on the clock pins and the same in ``idle``. Sign-off
+therefore counts 61.43 mW of macro power against the 36 mW that the grid was designed for, which is the case of
+finding R14.
+
+.. list-table:: Static drop on r6's final database at 1.25 times walk-storm power (48.83 mW)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Rail
+     - Worst (mV)
+     - Worst (% of 0.7 V)
+     - At walk-storm power
+     - Limit
+   * - VDD
+     - 9.95
+     - 1.42%
+     - 1.14%
+     - 3%
+   * - VSS
+     - 10.10
+     - 1.44%
+     - 1.15%
+     - 3%
+
+The load was 1.25 x (6.77 mW of cells and 32.30 mW of macros), with eight macros enabled. Stride bank 0 never had
+its enable high in the window, since both load PCs that ``walk_storm`` trains with (``0x140`` and ``0x386``) have bit
+8 set and so select bank 1, and it counted 0.3 mW.
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - scripts/power.py
+     - The ``idle`` and ``walk_storm`` traces swapped
+     - ``FAIL idle at 259.8% of walk_storm, over 15%``
+   * - scripts/power.py
+     - The ``partial_load`` trace missing
+     - ``FAIL partial_load: no activity file .../partial_load.vcd``
+   * - scripts/power.py
+     - The ``walk_storm`` trace with its ``dut`` scope renamed, which read 30.9 mW and passed both ratios on
+       default activity
+     - ``FAIL walk_storm: 0.0% of pins annotated, under 90%``
+   * - scripts/ir.py
+     - ``sources.toml`` with an empty VDD list
+     - ``FAIL .../pdn/sources.toml gives no source points for VDD``
+   * - scripts/ir.py
+     - Every cell at ten times its walk-storm power
+     - ``FAIL VDD drops 6.94%, over 3%`` and ``FAIL VSS drops 5.74%, over 3%``
+   * - scripts/ir.py
+     - No power run
+     - ``FAIL .../walk_storm.instances.tsv does not exist: run scripts/power.py first``
+
+``tests/cases/power_bad_inputs.py BUILD POWER_OUT SCRATCH`` makes these six inputs from a finished power run in a
+scratch folder that is not kept, runs the scripts on them and checks each failure.
+
+The windows are 1.1 us long, far shorter than sign-off's whole-run workload, and their start is fixed by the wrapper,
+not by the bench. Power is read at the typical corner only, with the typical-only macro views. The simulation has no
+delays, so glitches are not counted. The IR script judges the drop at the cell pins of the final grid, and no current
+density.

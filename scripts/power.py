@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+import concurrent.futures
+import glob
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+DESIGN = "pmh_top"
+WORKLOADS = ("walk_storm", "partial_load", "idle")
+RATIO_LIMITS = {"idle": 0.15, "partial_load": 0.40}
+MIN_ANNOTATED = 0.90
+THREADS = 3
+ROUTED_STAGES = ("route", "eco")
+SCOPE = "power_trace/tb/dut"
+ICG_MODEL = """module {name} (input ENA, input SE, input CLK, output GCLK);
+  reg enable;
+  always @(*) if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
+
+
+class Failure(Exception):
+    pass
+
+
+def run(command, log, env=None, cwd=ROOT):
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env, cwd=cwd)
+    if result.returncode != 0:
+        tail = Path(log).read_text(errors="replace").splitlines()[-20:]
+        raise Failure(f"{command[0]} failed ({log}):\n" + "\n".join(tail))
+
+
+def openroad(script, log, settings):
+    env = dict(os.environ, **settings)
+    run(["openroad", "-exit", "-no_init", "-threads", "1", str(script)], log, env)
+
+
+def config_value(name):
+    text = (ROOT / "flow/config.mk").read_text()
+    found = re.search(rf"^export {name}\s*\??=\s*(.+)$", text, re.M)
+    if not found:
+        raise Failure(f"flow/config.mk sets no {name}")
+    return found.group(1).strip()
+
+
+def settings(build, out):
+    platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ["FLOW_HOME"]) / "platforms/asap7"))
+    cell_libs = sorted(glob.glob(str(build / "lib/*_TT_nldm_*.lib")))
+    if not cell_libs:
+        raise Failure(f"no typical cell Liberty in {build}/lib")
+    design = json.loads((ROOT / "design.json").read_text())
+    macro_libs = [str(platform / "lib/NLDM" / f"{macro}.lib") for macro in design["macros"]]
+    return {
+        "PLATFORM_DIR": str(platform),
+        "SDC_FILE": str(ROOT / design["flow"]["sdc"][0]),
+        "POWER_LIBS": " ".join(cell_libs + macro_libs),
+        "POWER_SCOPE": SCOPE,
+    }, cell_libs, design
+
+
+def views(build, out, stage, common, reuse):
+    if stage == "final":
+        files = [build / "final" / f"{DESIGN}.{kind}" for kind in ("odb", "v", "spef")]
+        for path in files:
+            if not path.exists():
+                raise Failure(f"{path} does not exist")
+        return files
+    odb = out / "views" / f"{DESIGN}.odb"
+    netlist = out / "views" / f"{DESIGN}.v"
+    spef = out / "views" / f"{DESIGN}.spef"
+    if reuse:
+        for path in (odb, netlist, spef):
+            if not path.exists():
+                raise Failure(f"{path} does not exist")
+        return odb, netlist, spef
+    source = build / stage / f"{DESIGN}.odb"
+    if not source.exists():
+        raise Failure(f"{source} does not exist")
+
+    # a copy, since the flow may rewrite the stage while the runs go on
+    odb.parent.mkdir(parents=True, exist_ok=True)
+    shutil.copyfile(source, odb)
+    openroad(ROOT / "scripts/power.tcl", out / "views" / "views.log",
+             dict(common, POWER_STEP="views", POWER_ODB=str(odb), POWER_NETLIST=str(netlist),
+                  POWER_SPEF=str(spef), POWER_ROUTED="1" if stage in ROUTED_STAGES else "0"))
+    return odb, netlist, spef
+
+
+def cell_models(netlist, cell_libs, sim):
+    models = sim / "cells.v"
+    script = "".join(f"read_liberty -ignore_miss_func -overwrite {lib}; " for lib in cell_libs)
+    run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {models}"], sim / "cells.log")
+    known = set(re.findall(r"^module (\S+?)\(", models.read_text(), re.M))
+    for model in (ROOT / "tb/models").glob("*.sv"):
+        known.update(re.findall(r"^module (\w+)", model.read_text(), re.M))
+
+    # netlist masters without a model, where clock gates get a latch and cells without pins an empty module
+    text = netlist.read_text()
+    used = set(re.findall(r"^\s*(\w+)\s+\S+\s*\(", text, re.M)) - {"module"}
+    unconnected = set(re.findall(r"^\s*(\w+)\s+\S+\s*\(\);", text, re.M))
+    connected = set(re.findall(r"^\s*(\w+)\s+\S+\s*\(\.", text, re.M))
+    extra = []
+    for master in sorted(used - known):
+        if master.startswith("ICG"):
+            extra.append(ICG_MODEL.format(name=master))
+        elif master in unconnected and master not in connected:
+            extra.append(f"module {master};\nendmodule\n")
+        else:
+            raise Failure(f"no simulation model for {master}")
+    (sim / "extra_cells.v").write_text("\n".join(extra))
+    return [models, sim / "extra_cells.v"]
+
+
+def build_bench(netlist, models, design, sim):
+    sources = [*models, *sorted((ROOT / "tb/models").glob("*.sv")), netlist, ROOT / "rtl/pmh_pkg.sv"]
+    sources += [ROOT / name for name in design["bench"]["files"]]
+    sources.append(ROOT / "tests/power_trace.sv")
+    digest = hashlib.sha256()
+    for path in sources:
+        digest.update(Path(path).read_bytes())
+    stamp = sim / "bench.sha"
+    binary = sim / "obj/Vpower_trace"
+    if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+        return binary
+
+    # the C++ is built without optimization, since compiling it dominates and the runs are short
+    command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--build-jobs", str(THREADS),
+               "--trace", "--trace-underscore", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "power_trace", "-Mdir", str(sim / "obj"),
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", *map(str, sources)]
+    run(command, sim / "verilator.log")
+    stamp.write_text(digest.hexdigest())
+    return binary
+
+
+def simulate(binary, workload, out):
+    trace = out / f"{workload}.full.vcd"
+    log = out / f"{workload}.sim.log"
+    run([str(binary), f"+test={workload}", f"+trace={trace}"], log)
+    text = log.read_text(errors="replace")
+    if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
+        raise Failure(f"{workload}: the bench did not pass on the netlist ({log})")
+    marks = dict(re.findall(r"^POWER (\w+) (\S+)$", text, re.M))
+    if not {"window_start_ns", "window_end_ns", "window_requests"} <= marks.keys():
+        raise Failure(f"{workload}: no window marks in {log}")
+    requests = int(marks["window_requests"])
+    if (workload == "idle") != (requests == 0):
+        raise Failure(f"{workload}: {requests} requests accepted in the window")
+
+    # the trace runs on to the end of the bench, so it is cut at the end of the window
+    end_ps = round(float(marks["window_end_ns"]) * 1000)
+    window = out / f"{workload}.vcd"
+    with open(trace) as source, open(window, "w") as target:
+        for line in source:
+            if line.startswith("#") and int(line[1:]) > end_ps:
+                break
+            target.write(line)
+        target.write(f"#{end_ps}\n")
+    trace.unlink()
+    offered = int(marks.get("window_offered", 0))
+    return float(marks["window_start_ns"]), float(marks["window_end_ns"]), requests, offered
+
+
+def analyse(workload, odb, spef, out, common):
+    vcd = out / f"{workload}.vcd"
+    if not vcd.exists():
+        raise Failure(f"{workload}: no activity file {vcd}")
+    prefix = out / workload
+    Path(f"{prefix}.txt").unlink(missing_ok=True)
+    openroad(ROOT / "scripts/power.tcl", out / f"{workload}.power.log",
+             dict(common, POWER_STEP="report", POWER_ODB=str(odb), POWER_SPEF=str(spef), POWER_VCD=str(vcd),
+                  POWER_REPORT=str(prefix)))
+    figures = {"pins": {}, "macros": []}
+    for line in Path(f"{prefix}.txt").read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "database":
+            continue
+        if fields[0] == "pins":
+            figures["pins"][fields[1]] = int(fields[2])
+        elif fields[0] == "macro":
+            figures["macros"].append((fields[1], fields[2], float(fields[3]), float(fields[4])))
+        else:
+            figures[fields[0]] = float(fields[1])
+    pins = sum(figures["pins"].values())
+    figures["annotated"] = figures["pins"].get("vcd", 0) / pins if pins else 0.0
+    return figures
+
+
+def main():
+    build = Path(sys.argv[1] if len(sys.argv) > 1 else os.environ.get("BUILD", "build/pmh"))
+    build = build if build.is_absolute() else ROOT / build
+    out = Path(os.environ.get("POWER_OUT", build / "power"))
+    out = out if out.is_absolute() else ROOT / out
+    stage = os.environ.get("POWER_STAGE", "final")
+    simulate_runs = os.environ.get("POWER_SIM", "1") != "0"
+    estimate = stage != "final"
+    out.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+    failures = []
+
+    common, cell_libs, design = settings(build, out)
+    odb, netlist, spef = views(build, out, stage, common, reuse=not simulate_runs)
+    windows = {}
+    if simulate_runs:
+        sim = out / "sim"
+        sim.mkdir(exist_ok=True)
+        binary = build_bench(netlist, cell_models(netlist, cell_libs, sim), design, sim)
+        with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
+            jobs = {workload: pool.submit(simulate, binary, workload, out) for workload in WORKLOADS}
+        for workload, job in jobs.items():
+            try:
+                windows[workload] = job.result()
+            except Failure as failure:
+                failures.append(str(failure))
+
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
+        jobs = {workload: pool.submit(analyse, workload, odb, spef, out, common) for workload in WORKLOADS}
+    for workload, job in jobs.items():
+        try:
+            results[workload] = job.result()
+        except Failure as failure:
+            failures.append(str(failure))
+
+    # standard-cell power of each workload
+    mark = " (estimate)" if estimate else ""
+    method = "extracted" if stage in ROUTED_STAGES else "estimated"
+    source = "" if stage == "final" else f" ({method} here from {stage})"
+    lines = [f"netlist {netlist}", f"parasitics {spef}{source}", ""]
+    lines.append(f"{'workload':14} {'cell mW':>9} {'internal':>9} {'switching':>9} {'leakage':>9} "
+                 f"{'annotated':>9} {'window ns':>19} {'lookups':>8} {'offered':>8}")
+    for workload in WORKLOADS:
+        if workload not in results:
+            lines.append(f"{workload:14} not measured")
+            continue
+        figures = results[workload]
+        window = windows.get(workload)
+        span = f"{window[0]:.1f}-{window[1]:.1f}" if window else "earlier run"
+        counts = f"{window[2]:8} {window[3]:8}" if window else ""
+        lines.append(f"{workload:14} {figures['cell_mw']:9.3f} {figures['cell_internal_mw']:9.3f} "
+                     f"{figures['cell_switching_mw']:9.3f} {figures['cell_leakage_mw']:9.4f} "
+                     f"{figures['annotated']:9.1%} {span:>19} {counts}")
+        if figures["annotated"] < MIN_ANNOTATED:
+            failures.append(f"{workload}: {figures['annotated']:.1%} of pins annotated, under {MIN_ANNOTATED:.0%}")
+    lines.append("")
+
+    if "walk_storm" in results:
+        full = results["walk_storm"]["cell_mw"]
+        for workload, limit in RATIO_LIMITS.items():
+            if workload not in results:
+                continue
+            ratio = results[workload]["cell_mw"] / full if full > 0 else float("inf")
+            verdict = "ok" if ratio <= limit else "FAIL"
+            lines.append(f"ratio {workload}/walk_storm {ratio:.1%} (limit {limit:.0%}) {verdict}{mark}")
+            if ratio > limit:
+                failures.append(f"{workload} at {ratio:.1%} of walk_storm, over {limit:.0%}")
+        lines.append("")
+
+        # macro power as sign-off counts it, each macro's Liberty power plus its adder
+        limits = tomllib.loads((ROOT / "signoff/pmh.limits.toml").read_text())
+        adders = limits["power"]["macro_mw"]
+        designed = float(config_value("PDN_MACRO_MW"))
+        liberty = 0.0
+        counted = 0.0
+        lines.append(f"{'macro':40} {'master':18} {'Liberty mW':>10} {'enable duty':>11}")
+        for name, master, watts_mw, duty in results["walk_storm"]["macros"]:
+            lines.append(f"{name:40} {master:18} {watts_mw:10.3f} {duty:11.3f}")
+            if master not in adders:
+                failures.append(f"signoff/pmh.limits.toml gives no macro_mw for {master}")
+            liberty += watts_mw
+            counted += watts_mw + adders.get(master, 0.0)
+        lines.append(f"macro power counted by sign-off {counted:.2f} mW (Liberty {liberty:.2f} mW plus "
+                     f"{counted - liberty:.1f} mW), grid designed for {designed:.1f} mW{mark}")
+
+    lines.append(f"runtime {time.time() - started:.0f} s")
+    for failure in failures:
+        lines.append(f"FAIL {failure}")
+    lines.append("POWER FAIL" if failures else "POWER PASS")
+    text = "\n".join(lines) + "\n"
+    (out / "power.txt").write_text(text)
+    print(text, end="")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Failure as failure:
+        print(f"FAIL {failure}\nPOWER FAIL")
+        sys.exit(1)

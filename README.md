@@ -12,7 +12,9 @@ walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 
 The design is **not signed off**. Run r6 (the flow of commit dde9dd8 with the final stage reading the routed
 database, RTL of commit 867e8e3) reached GDS, and `signoff run signoff/pmh.toml` on it passed every check but two:
 hold in shift mode on nine scan-input paths and slew on 119 pins of five nets. Both have a fix in the flow that a
-further run must confirm. The table gives sign-off's figures for r6 unless it names another source.
+further run must confirm. The project's power script finds the idle and partial-load ratios over their limits,
+because the clock tree above the clock gates keeps toggling when the unit is idle. The table gives sign-off's
+figures for r6 unless it names another source.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -30,8 +32,9 @@ further run must confirm. The table gives sign-off's figures for r6 unless it na
 | flops behind clock gates | >= 92% | 98.6% | r6, scripts/check_cells.tcl | closed |
 | signal routing | M1 to M7 | M2 to M7, no router violation | r6 | closed |
 | static IR drop | <= 2.4% at walk-storm power (3% at 1.25 times) | VDD 0.99%, VSS 0.87% at 67.3 mW (*estimate*: typical-only macro views) | r6 | closed |
-| idle power | <= 15% of walk-storm | not measured yet by the project's power script | | open |
-| partial-load power | <= 40% of walk-storm | not measured yet by the project's power script | | open |
+| idle power | <= 15% of walk-storm | 38.5% (2.60 of 6.77 mW of cells), scripts/power.py | r6 | open |
+| partial-load power | <= 40% of walk-storm | 53.4% (3.61 mW), scripts/power.py | r6 | open |
+| static IR drop at 1.25 times walk-storm, macros at 4 mW, bump sources | <= 3% per rail | VDD 1.42%, VSS 1.44%, scripts/ir.py | r6 | closed |
 | DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | r6 | closed |
 | testbench, gate-level, equivalence | every run passes | bench 12 of 12, gatesim, equiv and rtl pass | r6 | closed |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 93.3%, 95% | r6 | closed |
