@@ -180,3 +180,35 @@ the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column n
      - Each domain takes the other's synchronized reset through two flops of its own clock, so assertion is
        synchronous there too.
      - ``apb``, ``reset_main``, ``signoff`` crossing check
+
+Covering runs
+-------------
+
+The flow and sign-off runs named in the table gave these results for the findings that rest on a run rather than on a
+testbench case. Run r6 is the first full sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Finding
+     - Result
+   * - R10
+     - ``signoff run --early`` passes lock, placement, exceptions, constrained and sdc in all four modes on the placed
+       database in CI. In r6 the full run's sdc, constrained and exceptions checks pass in every mode, with
+       ``scan_in`` and ``scan_out`` timed in ``shift`` only.
+   * - R12
+     - The block's VDD and VSS pins are the bump pads, the M9 strap area under each 16 um pad on the 50 um grid (16
+       VDD and 17 VSS shapes), and sign-off feeds the grid over them. In r6 sign-off's ir check read 0.99% on VDD
+       and 0.87% on VSS at 67.3 mW, against 2.4%. The project's IR script, fed at the bump points with each enabled
+       macro at 4 mW, read 1.42% and 1.44% at 1.25 times the walk-storm power, against 3%.
+   * - R14
+     - The first power run (r6) gives 25.4 mW of Liberty power for the nine macros in the walk-storm window, so
+       sign-off counts 61.4 mW of macro power, not 36. The drop at that power is already within the limit, so the
+       copies of the macro views without power tables were not made, and the figures stay on the pessimistic side.
+   * - R15
+     - Utilization after the scan swap is 54.25% at floorplan (r6). At the end it is 59.3% by the same definition
+       (7,016 um\ :sup:`2` of cells over 11,824 um\ :sup:`2`), and sign-off's figure, which counts taps and macros
+       over the whole core, is 68.4%.
+   * - R17
+     - In r6 the worst clock pin reads 40.3 ps at the typical corner in sign-off's clocks check, against 60 ps.
