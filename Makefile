@@ -25,7 +25,7 @@ COMMON = PLATFORM_DIR=$(PLATFORM_DIR) MACROS=$(MACROS)
 stamp = @mkdir -p $(@D) && scripts/stamp $@ "$(COMMON) $(call settings,$(1))" $(2)
 run_openroad = openroad -exit -no_init -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 || { tail -40 $(@D)/$(2).log; exit 1; }
 
-.PHONY: test synth scan floorplan pdn place stitch cts grt route final ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: test synth scan floorplan pdn place stitch cts grt route eco final ci-flow check-floorplan early clean-flow FORCE \
   signoff own-checks check-cells scan-shift reset-xcheck power ir
 
 synth: $(BUILD)/synth/$(DESIGN_NAME).synth.v
@@ -37,6 +37,7 @@ stitch: $(BUILD)/stitch/$(DESIGN_NAME).odb
 cts: $(BUILD)/cts/$(DESIGN_NAME).odb
 grt: $(BUILD)/grt/$(DESIGN_NAME).odb
 route: $(BUILD)/route/$(DESIGN_NAME).odb
+eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 final: $(BUILD)/final/$(DESIGN_NAME).odb
 
 test:
@@ -147,14 +148,21 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 	$(call run_openroad,flow/route.tcl,route)
 	@grep -c "violation type:" $(@D)/drc.rpt || true
 
-$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN_NAME).odb
-	$(call stamp,FINAL,flow/final.tcl flow/stream.py flow/corners.tcl $(SDC_FILE) $(BUILD)/route/$(DESIGN_NAME).odb)
+$(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN_NAME).odb
+	$(call stamp,ECO,flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(BUILD)/route/$(DESIGN_NAME).odb)
+
+$(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
+	$(call run_openroad,flow/eco.tcl,eco)
+	@cat $(@D)/eco.txt
+
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN_NAME).odb
+	$(call stamp,FINAL,flow/final.tcl flow/stream.py flow/corners.tcl $(SDC_FILE) $(BUILD)/eco/$(DESIGN_NAME).odb)
 
 $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_openroad,flow/final.tcl,final)
 	@cat $(@D)/final.txt
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/views
+	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views
 
 include flow/views.mk

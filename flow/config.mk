@@ -94,6 +94,10 @@ export GRT_START_WNS_PS = 55
 # the router stops after its regular passes, since its stubborn-tile passes grew to 39 GB here
 export DRT_ITERATIONS = 10
 
+# eco
+# ps of hold kept on the routed wires, where the flow's two-corner view reads about 2 ps below sign-off's
+export ECO_HOLD_MARGIN = 5.0
+
 # final
 # the fill takes the threshold implant of its neighbours, so each flavour has its own
 export FINAL_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \

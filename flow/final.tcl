@@ -2,7 +2,7 @@ set design $::env(DESIGN_NAME)
 set stage_dir $::env(BUILD)/final
 file mkdir $stage_dir
 
-read_db $::env(BUILD)/route/$design.odb
+read_db $::env(BUILD)/eco/$design.odb
 set block [ord::get_db_block]
 
 # every row filled, with plain fill only, since decap metal placed after routing can break spacing to the wires
@@ -23,7 +23,7 @@ exec klayout -zz -r flow/stream.py -rd def_file=$stage_dir/$design.def -rd gds_f
 
 # figures: the router's markers, then timing on extracted parasitics, read back for each corner
 set markers 0
-set channel [open $::env(BUILD)/route/drc.rpt]
+set channel [open $::env(BUILD)/eco/drc.rpt]
 foreach line [split [read $channel] \n] {
   if {[string match "*violation type:*" $line]} {
     incr markers
