@@ -53,6 +53,7 @@ export PLACE_MODE = func
 # stitch
 export STITCH_CHAINS = 16
 export STITCH_SYNC_FIRST = *sync*.first*
+export STITCH_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # cts
 # flops under one clock gate clone

@@ -192,6 +192,17 @@ if {$open} {
 
 # slew and load on the new scan wires, then legal placement again
 source flow/corners.tcl
+
+# a buffer at each scan input beside its pin, as every other port got one before the chains existed
+foreach chain [lsort -integer [dict keys $chains]] {
+  set box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
+  set first [lindex [dict get $chains $chain] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {[$box yMax] / double($micron) + 2.0}]
+  insert_buffer -buffer_cell $::env(STITCH_PORT_BUFFER) -load_pins [get_pins [$first getName]/SI] \
+    -location [list $x $y] -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
