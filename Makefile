@@ -153,6 +153,7 @@ $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN_NAME).odb
 
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_openroad,flow/eco.tcl,eco)
+	ECO_SWAPS=$(@D)/swaps.txt $(call run_openroad,flow/eco.tcl,eco_apply)
 	@cat $(@D)/eco.txt
 
 $(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN_NAME).odb

@@ -2,7 +2,20 @@ set design $::env(DESIGN_NAME)
 set stage_dir $::env(BUILD)/eco
 file mkdir $stage_dir
 
+# extraction drops the router's patches, so the swaps found here are applied in a session of their own
 read_db $::env(BUILD)/route/$design.odb
+if {[info exists ::env(ECO_SWAPS)]} {
+  set block [ord::get_db_block]
+  set channel [open $::env(ECO_SWAPS)]
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    lassign $line name regular
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $regular]
+  }
+  close $channel
+  write_db $stage_dir/$design.odb
+  exit
+}
 set ::clock_tree_built 1
 source flow/corners.tcl
 free_test_pins
@@ -42,7 +55,11 @@ if {[lindex $after_setup end] < min(0.0, [lindex $before_setup end])} {
   error "the threshold swaps cost setup: [lindex $before_setup end] ps before, [lindex $after_setup end] ps after"
 }
 tee -variable after_hold {report_worst_slack -min -digits 1}
-write_db $stage_dir/$design.odb
+set channel [open $stage_dir/swaps.txt w]
+dict for {name change} $swaps {
+  puts $channel [list $name [lindex $change 1]]
+}
+close $channel
 file copy -force $::env(BUILD)/route/drc.rpt $stage_dir/drc.rpt
 
 set channel [open $stage_dir/eco.txt w]
