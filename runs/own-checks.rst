@@ -270,3 +270,7 @@ The windows are 1.1 us long, far shorter than sign-off's whole-run workload, and
 not by the bench. Power is read at the typical corner only, with the typical-only macro views. The simulation has no
 delays, so glitches are not counted. The IR script judges the drop at the cell pins of the final grid, and no current
 density.
+
+On the final database of run r7e (the ECO of run r7) the power script gave the same figures to the digits shown
+(6.771, 3.614 and 2.604 mW, ratios 38.5% and 53.4%, both failing), the IR script 1.42% on VDD and 1.44% on VSS, the
+scan-shift check passed with 1,001 clock gates open, and the reset check passed on the netlist.

@@ -119,7 +119,8 @@ straight to SI::
 The flow times the functional mode, where ``scan_in`` is a false path, so no hold repair saw them. The flow now keeps
 their hold check in its own session (setup stays false), and the clock-tree and global-route stages repair them.
 
-The slew misses sit on five nets: a BUFx24 driving 122 pins (74 of the misses), a BUFx6f driving 40, and three
+The electrical check also found 14 scan inputs with no buffer between the port and its first flop (run r7
+records the fix). The slew misses sit on five nets: a BUFx24 driving 122 pins (74 of the misses), a BUFx6f driving 40, and three
 clock-gate enables that the gate cloning spread over several groups. At global route all five were within the
 limit, so global-route repair now keeps a 25% slew margin and a 15% load margin.
 

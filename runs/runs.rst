@@ -98,3 +98,23 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 45,332
      - 7,016
      - route-r6
+   * - r7
+     - final, GDS, full sign-off
+     - +3.1
+     - 0
+     - -0.8 (func at FF)
+     - 0
+     - 0
+     - 45,401
+     - 7,024
+     - route-r7
+   * - r7e
+     - ECO on r7, full sign-off
+     - +3.1
+     - 0
+     - met
+     - 0
+     - 0
+     - 45,401
+     - 7,024
+     - route-r7

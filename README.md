@@ -7,43 +7,45 @@ translations into a 256-entry prefetch buffer: the free neighbour entries of eac
 free-distance table and a sampling table as in "Pushing the envelope on free TLB prefetching", section I-A2, and the
 walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 MHz with nine SRAM macros.
 
-![final layout of run r6](runs/final.png)
+![final layout of run r7e](runs/final.png)
 
-The design is **not signed off**. Run r6 (the flow of commit dde9dd8 with the final stage reading the routed
-database, RTL of commit 867e8e3) reached GDS, and `signoff run signoff/pmh.toml` on it passed every check but two:
-hold in shift mode on nine scan-input paths and slew on 119 pins of five nets. Both have a fix in the flow that a
-further run must confirm. The project's power script finds the idle and partial-load ratios over their limits,
-because the clock tree above the clock gates keeps toggling when the unit is idle. The table gives sign-off's
-figures for r6 unless it names another source.
+The design is **not signed off**. Run r7e is the routed database of run r7 (the flow of commit af87a93 on the RTL of
+commit 867e8e3) after the ECO stage of commit 54a159b. `signoff run signoff/pmh.toml` on it passed every check but
+two, each by a hair: the clock skew of one port register is 0.2 ps over its limit, and one scan input has no port
+buffer (the stitch stage buffers them from commit f874ba8, in no full run yet). The project's power script finds the
+idle and partial-load ratios over their limits, because the clock tree above the clock gates keeps toggling when the
+unit is idle. The table gives sign-off's figures for r7e unless it names another source.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock, setup at SS, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | +3.3 ps (func, capture, mbist at SS) | r6 | closed |
-| hold, 8 ps uncertainty | slack >= 0 | +0.9 ps func at FF; -63.6 ps shift at SS on 9 scan_in paths | r6 | open |
-| port budgets, modes, exceptions | as the limits | sdc, constrained, exceptions pass in all four modes; port skew 55.0 ps of 55.6 | r6 | closed |
-| clock-pin slew | 60 ps at TT | 40.3 ps | r6 | closed |
-| slew on signal pins | Liberty's 320 ps | 119 pins over, worst 377 ps at SS | r6 | open |
-| lookup throughput | <= 1.0 cycle a lookup over >= 200 PB hits | 224 lookups in 224 cycles | r6, bench | closed |
-| PB-hit latency | <= 4 cycles | 4 | r6, bench | closed |
-| standard cells | about 50,000 (ceiling 100,000) | 43,321 synthesized, 45,332 placed (WALKERS = 8) | r6 | closed |
-| starting utilization, aspect | 54%, about 1.2:1 | 54.22%, 162 x 135 um core, 1.200 | r6, floorplan check | closed |
-| keep-out, pin sides, macro orientation, layers | as the plan | floorplan check 8 of 8 | r6 | closed |
-| SLVT share | <= 32% of cells | 0.7% | r6, scripts/check_cells.tcl | closed |
-| flops behind clock gates | >= 92% | 98.6% | r6, scripts/check_cells.tcl | closed |
-| signal routing | M1 to M7 | M2 to M7, no router violation | r6 | closed |
-| static IR drop | <= 2.4% at walk-storm power (3% at 1.25 times) | VDD 0.99%, VSS 0.87% at 67.3 mW (*estimate*: typical-only macro views) | r6 | closed |
-| idle power | <= 15% of walk-storm | 38.5% (2.60 of 6.77 mW of cells), scripts/power.py | r6 | open |
-| partial-load power | <= 40% of walk-storm | 53.4% (3.61 mW), scripts/power.py | r6 | open |
-| static IR drop at 1.25 times walk-storm, macros at 4 mW, bump sources | <= 3% per rail | VDD 1.42%, VSS 1.44%, scripts/ir.py | r6 | closed |
-| DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | r6 | closed |
-| testbench, gate-level, equivalence | every run passes | bench 12 of 12, gatesim, equiv and rtl pass | r6 | closed |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 93.3%, 95% | r6 | closed |
-| scan chains | 16, shift through every chain | scripts/scan_shift.py passes on the final netlist | r6 | closed |
-| control outputs after reset | never unknown | scripts/reset_xcheck.py passes on RTL and final netlist | r6 | closed |
+| main clock, setup at SS, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | +3.1 ps | r7e | closed |
+| hold, 8 ps uncertainty, every mode and corner | slack >= 0 | +2.5 ps (the one r7 miss, -0.8 ps, fixed by the ECO) | r7e | closed |
+| port budgets, modes, exceptions | as the limits | sdc, constrained, exceptions pass in all four modes | r7e | closed |
+| port register skew | 5% of the period, 55.6 ps | 55.7 ps at SS (one register) | r7e | open |
+| clock-pin slew | 60 ps at TT | 40.8 ps | r7e | closed |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | slew and load met; scan_in[2] unbuffered | r7e | open |
+| lookup throughput | <= 1.0 cycle a lookup over >= 200 PB hits | 224 lookups in 224 cycles | r7e, bench | closed |
+| PB-hit latency | <= 4 cycles | 4 | r7e, bench | closed |
+| standard cells | about 50,000 (ceiling 100,000) | 43,321 synthesized, 45,401 placed (WALKERS = 8) | r7e | closed |
+| starting utilization, aspect | 54%, about 1.2:1 | 54.22%, 162 x 135 um core, 1.200 | r7e, floorplan check | closed |
+| keep-out, pin sides, macro orientation, layers | as the plan | floorplan check 8 of 8 | r7e | closed |
+| SLVT share | <= 32% of cells | 0.7% | r7, scripts/check_cells.tcl | closed |
+| flops behind clock gates | >= 92% | 98.6% | r7, scripts/check_cells.tcl | closed |
+| signal routing | M1 to M7 | M2 to M7, no router violation | r7e | closed |
+| static IR drop, sign-off | <= 2.4% at walk-storm power | 0.99% at 67.3 mW (*estimate*: typical-only macro views) | r7e | closed |
+| static IR drop at 1.25 times walk-storm, macros at 4 mW, bump sources | <= 3% per rail | VDD 1.42%, VSS 1.44%, scripts/ir.py | r7e | closed |
+| idle power | <= 15% of walk-storm | 38.5% (2.60 of 6.77 mW of cells), scripts/power.py | r7e | open |
+| partial-load power | <= 40% of walk-storm | 53.4% (3.61 mW), scripts/power.py | r7e | open |
+| DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | r7e | closed |
+| testbench, gate-level, equivalence | every run passes | bench 12 of 12, gatesim, equiv and rtl pass | r7e | closed |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 93.3%, 95% | r7e | closed |
+| scan chains | 16, shift through every chain | scripts/scan_shift.py passes on the final netlist | r7e | closed |
+| control outputs after reset | never unknown | scripts/reset_xcheck.py passes on RTL and final netlist | r7e | closed |
 
-Macro power is the kit's Liberty figure plus 4 mW a macro (61.5 mW in all), so every power and IR figure is an
-estimate. What is open, with its reason, stands in signoff/pending. The RTL is frozen as of commit 867e8e3: a later
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+Macro power is the kit's Liberty figure plus 4 mW a macro (61.4 mW in all), so every power and IR figure is an
+estimate. What is open, with its reason, stands in signoff/pending, and runs/signoff.csv holds sign-off's recorded
+figures. The RTL is frozen as of commit 867e8e3: a later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Using the repository
 
@@ -52,7 +54,7 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 | `make test` | the test command: `signoff run signoff/pmh.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | the Murphi models of the locked update and of the lookup pipeline (rumur) |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under build/pmh/ |
-| `make stitch`, `cts`, `grt`, `route`, `final` | scan chains, clock tree, global and detailed routing, fill and GDS |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | scan chains, clock tree, global and detailed routing, threshold-swap ECO, fill and GDS |
 | `make views` | the hand-off views: LEF, netlist, Liberty and SPEF for each corner, SDC for each mode, GDS |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` and the project's own checks |
 | `make own-checks` | floorplan, cell, scan-shift, reset, power and IR checks of the project's own |
