@@ -3,8 +3,9 @@ Hedgehog-PMH Design Review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and
 recomputing its budgets. Findings R1 to R15 come from the first review and S1 to S6 from a second reading of the
-plan. R16 came from the first floorplan at the measured cell area and R17 from the clock slew at global route. Both
-change the macro arrangement, so each was worked through in the same way before the floorplan script was changed. Each was fixed in the plan, and the fixes stand in
+plan. R16 came from the first floorplan at the measured cell area, R17 from the clock slew at global route and R18
+from the first power run. R16 and R17 change the macro arrangement and R18 the clock structure, so each was worked
+through in the same way before the scripts or RTL were changed. Each was fixed in the plan, and the fixes stand in
 the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column names the testbench run or flow step that covers the finding.
 
 .. list-table::
@@ -138,6 +139,17 @@ the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column n
      - The three macros are mirrored top to bottom (stride banks R180 and MX, PDC tags MX), which brings the clock pin
        beside open rows. Pins still face the same way and stay on the M4 tracks.
      - Floorplan check in CI (orientation and pin tracks), clock slew at global route and in sign-off's clocks check
+   * - R18
+     - serious
+     - In idle only the ungated tree runs, yet standard-cell power on run r7e was 38.5% of walk-storm against 15%, and
+       partial load 53.4% against 40%. Every gate was cloned beside its flops, 1,001 clones in all, so the ungated
+       tree reached every group, and its 153 buffers took 2.04 of the 2.60 mW in idle. Each macro clock pin, a large
+       load, was driven every cycle.
+     - A gate whose enable has room for an early clock and that clocks no port register stays whole with a tree of
+       its own below it. The other gates are cloned in groups of up to 24 flops. The selector's line gates hang
+       behind one gate on ``leaf_valid``, and each macro wrapper gates its macro's clock with the macro's enable.
+       Both RTL changes only remove edges at which no register or macro would change.
+     - ``scripts/power.py`` on the final netlist, ``bench`` and ``equiv`` in sign-off
    * - S1
      - serious
      - With X in the PB, a lookup of X is accepted one edge before an invalidation. The drain finds the walkers and

@@ -338,8 +338,10 @@ Clocks
      - 10 ns
      - APB, asynchronous to ``clk``.
 
-In ``mbist`` the engine drives the macros at 1.111 ns. Macro clock pins hang on the register tree, with no separate
-macro tree.
+In ``mbist`` the engine drives the macros at 1.111 ns. Each macro's clock pin is driven by a clock gate in its
+wrapper, enabled by the macro's chip enable (read or write enable for the replay queue's register file) after the BIST
+select, and placed beside the pin on the register tree. There is no separate macro tree. The project's models and the
+kit's behavioral models act only at an edge with an enable, so the gate changes no stored or read data.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -403,6 +405,16 @@ Clock gates are ``pmh_clock_gate``, an ICGx1_ASAP7_75t_R that the flow may upsiz
 Registers are grouped by enable, and a group with a reset includes it in its enable. At least 92% of flops sit behind
 a gate. A gate whose enable comes from a port valid is a leaf gate placed beside that port's registers. Every other
 gate takes its enable from a register one stage ahead, so that no late enable reaches a gate near the clock root.
+The selector's two line-buffer gates hang behind a third gate whose enable is ``leaf_valid``, decoded from the
+response register, because their own enables come from the line's present bits too late for a gate ahead of a tree.
+A flop behind two gates is clocked only when both enables are high, and every capture implies ``leaf_valid``, so the
+parent gate changes no register's value.
+
+The clock tree has two kinds of gated branch. A gate whose enable has at least 150 ps of slack at placement and that
+clocks no port register stays one cell at the middle of its flops, and the tree builder gives it a tree of its own,
+so that in idle the clock stops at the gate. Every other gate is cloned beside its flops, at most 24 to a clone within
+30 um, and drives them directly, so that port registers share one latency. The ungated tree reaches these clones, the
+whole gates, the macro gates and the ungated flops.
 
 Scan
 ~~~~

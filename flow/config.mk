@@ -56,21 +56,24 @@ export STITCH_SYNC_FIRST = *sync*.first*
 export STITCH_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # cts
-# flops under one clock gate clone
-export CTS_GATE_FANOUT = 12
-# um across a clone's group, so that no flop hangs on a long gated wire
-export CTS_GATE_DIAMETER = 20
+# flops under one clock gate clone, and the um across its group, so that no flop hangs on a long gated wire
+export CTS_GATE_FANOUT = 24
+export CTS_GATE_DIAMETER = 30
+# ps of enable slack at placement for a gate to stay whole, since its clock then arrives about 200 ps earlier
+export CTS_WHOLE_GATE_SLACK = 150
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_R
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 10
-export CTS_CLUSTER_DIAMETER = 20
+# flops or gates under one leaf buffer of a tree, and the um across them; fewer leaves cut the ungated tree's power
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
 # the builder clusters clock gates as it does macros, by default across 94 um
 export CTS_GATE_CLUSTER_SIZE = 6
 export CTS_GATE_CLUSTER_DIAMETER = 20
-# each macro clock pin is driven from beside the macro, outside its halo
-export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_MACRO_BUFFER_OFFSET = 3.0
+# um from a macro's clock pin to its gate, just outside the halo, and the reach beyond which the gate is upsized
+export CTS_MACRO_GATE_OFFSET = 3.0
+export CTS_MACRO_GATE_REACH = 10.0
+export CTS_MACRO_FAR_GATE_CELL = ICGx8DC_ASAP7_75t_R
 export CTS_SETUP_MARGIN = 0.0
 # ps beyond the fast corner's hold and the sdc's uncertainty
 export CTS_HOLD_MARGIN = 5.0

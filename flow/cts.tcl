@@ -21,26 +21,122 @@ proc split_by_location {sinks limit diameter} {
     [split_by_location [lrange $sorted $half end] $limit $diameter]]
 }
 
-# clock gates cloned by location, so that each drives one local group without a tree below it
-# synthesis gives one gate to each enable, and the largest drove 515 flops across 105 um
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+source flow/corners.tcl
+estimate_parasitics -placement
+
+# registers on port paths, found through logic from the data ports, so that their gates stay beside them
+proc sequential {inst} {
+  return [regexp {^(SDF|DFF|ICG|fake)} [[$inst getMaster] getName]]
+}
+set port_registers {}
+set forward {}
+set backward {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode|bist_mode|scan_in.*|scan_out.*)$} [$bterm getName]]} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend forward [$bterm getNet]
+  } else {
+    lappend backward [$bterm getNet]
   }
 }
-set clones 0
-set gate_cell [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
-foreach gate $gates {
-  $gate swapMaster $gate_cell
-  set gated_net [[$gate findITerm GCLK] getNet]
+set seen {}
+while {[llength $forward]} {
+  set net [lindex $forward end]
+  set forward [lrange $forward 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {[sequential $inst]} {
+      dict set port_registers [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend forward [$output getNet]
+      }
+    }
+  }
+}
+set seen {}
+while {[llength $backward]} {
+  set net [lindex $backward end]
+  set backward [lrange $backward 0 end-1]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $seen [[$driver getInst] getName]]} continue
+  set inst [$driver getInst]
+  dict set seen [$inst getName] 1
+  if {[sequential $inst]} {
+    dict set port_registers [$inst getName] 1
+    continue
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend backward [$input getNet]
+    }
+  }
+}
+
+proc gate_sinks {gate} {
   set sinks {}
-  foreach iterm [$gated_net getITerms] {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       set box [[$iterm getInst] getBBox]
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+  return $sinks
+}
+
+# three kinds of gate
+# a macro's gate drives its clock pin from just outside the halo
+# a gate with an early enable and no port register stays whole and gets a tree of its own below it, so that the
+# clock stops at the gate in idle
+# any other gate is cloned beside its flops, each clone driving one local group directly
+set gate_cell [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set macro_gates {}
+set whole {}
+set clones 0
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gate $inst
+  incr gate_count
+  $gate swapMaster $gate_cell
+  set sinks [gate_sinks $gate]
+
+  set macro_pins {}
+  foreach sink $sinks {
+    if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+      lappend macro_pins [lindex $sink 0]
+    }
+  }
+  if {[llength $macro_pins]} {
+    set macro [[lindex $macro_pins 0] getInst]
+    set pin_box [[lindex $macro_pins 0] getBBox]
+    set macro_box [$macro getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    $gate setLocation [expr {int($pin_x + $outward * $::env(CTS_MACRO_GATE_OFFSET) * $micron)}] $pin_y
+    $gate setPlacementStatus PLACED
+    lappend macro_gates [list [$macro getName] [$gate getName]]
+    continue
+  }
+
+  set port_register 0
+  foreach sink $sinks {
+    if {[dict exists $port_registers [[[lindex $sink 0] getInst] getName]]} {
+      set port_register 1
+    }
+  }
+  set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+  if {$enable_slack >= $::env(CTS_WHOLE_GATE_SLACK) && !$port_register} {
+    lappend whole $gate
+    continue
+  }
+
+  set gated_net [[$gate findITerm GCLK] getNet]
   set index 0
   foreach group [split_by_location $sinks $::env(CTS_GATE_FANOUT) [expr {$::env(CTS_GATE_DIAMETER) * $micron}]] {
     if {$index == 0} {
@@ -65,108 +161,66 @@ foreach gate $gates {
     incr index
   }
 }
+
+# whole gates go to the middle of their sinks once every clone below them is in place
+set whole_nets {}
+foreach gate $whole {
+  set sinks [gate_sinks $gate]
+  set x [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]]
+  set y [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]]
+  $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $gate setPlacementStatus PLACED
+  lappend whole_nets [[$gate findITerm GCLK] getNet]
+}
 detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
 
-source flow/corners.tcl
+# a macro gate that legalization pushed away from its pin, where the pins face a blocked gap, needs a stronger cell
+set far_gates 0
+foreach pair $macro_gates {
+  lassign $pair macro name
+  set gate [$block findInst $name]
+  set pin_box [[lindex [gate_sinks $gate] 0 0] getBBox]
+  set gate_box [$gate getBBox]
+  set distance [expr {abs(([$gate_box xMin] + [$gate_box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2)
+    + abs(([$gate_box yMin] + [$gate_box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2)}]
+  if {$distance > $::env(CTS_MACRO_GATE_REACH) * $micron} {
+    $gate swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_FAR_GATE_CELL)]
+    incr far_gates
+  }
+}
+if {$far_gates} {
+  detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
+}
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFL* DHL* DLL* ICG*}
 
 # the tree is routed on M5 and above, at about 19 ohm/um against the platform's 51
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# macro clock pins leave the root net, so the builder gives them no separate macro tree
-set root_net [[$block findBTerm clk] getNet]
-set macro_pins {}
-foreach iterm [$root_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
-  }
-}
-foreach iterm $macro_pins {
-  $iterm disconnect
-}
-
-# buffer tree for both clocks down to the gates and the ungated flops; each gate drives its own group directly
-set root_nets [list [$root_net getName] [[[$block findBTerm pclk] getNet] getName]]
-clock_tree_synthesis -clk_nets $root_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+# buffer tree for both clocks down to the clones, the ungated flops and the whole gates, and a tree below each whole gate
+# net names are joined as they are, since a Tcl list would escape their brackets again
+set root_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
+set tree_nets [join [lmap net [concat $root_nets $whole_nets] {$net getName}] " "]
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_obstruction_aware \
   -no_insertion_delay
 
-# tree nets: a net that feeds a tree buffer is a trunk, one that a tree buffer drives and that feeds none is a leaf
+# a net that feeds a tree buffer is a trunk
 proc tree_buffer {inst} {
   return [regexp {^(clkbuf|delaybuf)} [$inst getName]]
 }
 set trunks {}
-set leaves {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set feeds 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} {
-      set feeds 1
+      lappend trunks $net
+      break
     }
   }
-  set driver [$net getFirstOutput]
-  if {$feeds} {
-    lappend trunks $net
-  } elseif {$driver ne "NULL" && [tree_buffer [$driver getInst]]} {
-    lappend leaves $net
-  }
-}
-
-# the port behind a tree net through buffers alone, none behind a clock gate
-proc tree_port {net} {
-  while {![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
-
-# macro clock pins hang on the nearest ungated leaf of the clk tree, each macro behind a buffer of its own beside its pins
-set taps {}
-foreach net $leaves {
-  if {[tree_port $net] ne "clk"} continue
-  set box [[[$net getFirstOutput] getInst] getBBox]
-  lappend taps [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-if {![llength $taps]} {
-  error "the clk tree has no ungated leaf to take the macro clock pins"
-}
-set by_macro {}
-foreach iterm $macro_pins {
-  dict lappend by_macro [[$iterm getInst] getName] $iterm
-}
-set hung {}
-dict for {name pins} $by_macro {
-  set macro [[lindex $pins 0] getInst]
-  set pin_box [[lindex $pins 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best {}
-  set best_distance 1e12
-  foreach tap $taps {
-    lassign $tap net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  foreach iterm $pins {
-    $iterm connect $best
-  }
-  set macro_box [$macro getBBox]
-  set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  set x [expr {$pin_x / double($micron) + $outward * $::env(CTS_MACRO_BUFFER_OFFSET)}]
-  insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [lmap iterm $pins {get_pins $name/[[$iterm getMTerm] getName]}] \
-    -location [list $x [expr {$pin_y / double($micron)}]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-  lappend hung [format "%s %s %.1f" $name [$best getName] [expr {$best_distance / double($micron)}]]
 }
 
 # tree buffers that landed in a blocked gap move to the nearest free rows
@@ -236,8 +290,9 @@ puts $channel "cells $cells"
 puts $channel "clock_buffers $buffers"
 puts $channel "cell_area_um2 [format %.1f $cell_area]"
 puts $channel "trunk_nets [llength $trunks]"
-puts $channel "clock_gates [llength $gates] cloned_gates $clones"
-foreach line $hung {
-  puts $channel "macro_clock $line"
+puts $channel "clock_gates $gate_count cloned_gates $clones whole_gates [llength $whole] macro_gates [llength $macro_gates] far_macro_gates $far_gates port_registers [dict size $port_registers]"
+foreach pair $macro_gates {
+  lassign $pair macro gate
+  puts $channel "macro_clock $macro $gate"
 }
 close $channel

@@ -103,6 +103,7 @@ module pmh_pb
   pmh_sram_64x256 tag_macro (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .ce(macro_ce),
     .we(insert_write),
     .address(macro_address),
@@ -117,6 +118,7 @@ module pmh_pb
   pmh_sram_64x256 data_macro (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .ce(macro_ce),
     .we(insert_write),
     .address(macro_address),

@@ -279,6 +279,7 @@ module pmh_pdc
   pmh_sram_64x256 tag_ram (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .ce(macro_ce),
     .we(write_slot),
     .address(macro_address),
@@ -293,6 +294,7 @@ module pmh_pdc
   pmh_sram_64x256 data_ram (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .ce(macro_ce),
     .we(write_slot),
     .address(macro_address),

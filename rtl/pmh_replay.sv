@@ -133,6 +133,7 @@ module pmh_replay
   pmh_rf_32x46 queue_ram (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .write_enable(arrival_valid),
     .write_address(write_pointer[4:0]),
     .write_data({arrival_id, arrival_vpn}),

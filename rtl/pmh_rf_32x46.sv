@@ -1,6 +1,7 @@
 module pmh_rf_32x46 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [4:0]  write_address,
   input  logic [45:0] write_data,
@@ -21,6 +22,7 @@ module pmh_rf_32x46 (
   logic [45:0] macro_write_data;
   logic        macro_read_enable;
   logic [4:0]  macro_read_address;
+  logic        macro_clock;
 
   pmh_sram_bist #(
     .ADDRESS_BITS(5),
@@ -44,6 +46,14 @@ module pmh_rf_32x46 (
   assign macro_read_enable = bist_active ? bist_read : read_enable;
   assign macro_read_address = bist_active ? bist_address[4:0] : read_address;
 
+  // the macro clock pin is a large load, so it is clocked only on an access
+  pmh_clock_gate macro_gate (
+    .clk(clk),
+    .enable(macro_read_enable || macro_write_enable),
+    .test_enable(scan_en),
+    .gated_clk(macro_clock)
+  );
+
   fakeregfile_32x46 macro (
     .rdata_out(read_data),
     .raddr_in(macro_read_address),
@@ -52,8 +62,8 @@ module pmh_rf_32x46 (
     .waddr_in(macro_write_address),
     .wen_in(macro_write_enable),
     .wmask_in({46{1'b1}}),
-    .rclk(clk),
-    .wclk(clk)
+    .rclk(macro_clock),
+    .wclk(macro_clock)
   );
 
 endmodule

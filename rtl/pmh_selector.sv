@@ -94,6 +94,17 @@ module pmh_selector
   assign capture[1] = wanted && line_valid[0] && !line_valid[1];
 
   // line buffers
+  // both line gates hang behind one gate on leaf_valid, which comes from registers and so can sit near the clock root,
+  // and their clock then stops there between leaf lines
+  logic leaf_clock;
+
+  pmh_clock_gate leaf_gate (
+    .clk(clk),
+    .enable(leaf_valid),
+    .test_enable(scan_en),
+    .gated_clk(leaf_clock)
+  );
+
   // the capture gate takes leaf_valid directly because the line is presented for one cycle only
   for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : buffers
     logic                   line_clock;
@@ -104,7 +115,7 @@ module pmh_selector
     logic                   held_epoch;
 
     pmh_clock_gate line_gate (
-      .clk(clk),
+      .clk(leaf_clock),
       .enable(capture[buffer]),
       .test_enable(scan_en),
       .gated_clk(line_clock)

@@ -68,6 +68,7 @@ module pmh_sq
     pmh_sram_32x46 way_macro (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .ce(lookup_read || (write_go && insert_way == 1'(way))),
       .we(insert_write),
       .address(macro_address),

@@ -1,6 +1,7 @@
 module pmh_sram_256x64 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  address,
@@ -19,6 +20,7 @@ module pmh_sram_256x64 (
   logic        macro_we;
   logic [7:0]  macro_address;
   logic [63:0] macro_wdata;
+  logic        macro_clock;
 
   pmh_sram_bist #(
     .ADDRESS_BITS(8),
@@ -41,12 +43,20 @@ module pmh_sram_256x64 (
   assign macro_address = bist_active ? bist_address : address;
   assign macro_wdata = bist_active ? bist_pattern : wdata;
 
+  // the macro clock pin is a large load, so it is clocked only on an access
+  pmh_clock_gate macro_gate (
+    .clk(clk),
+    .enable(macro_ce),
+    .test_enable(scan_en),
+    .gated_clk(macro_clock)
+  );
+
   fakeram_256x64 macro (
     .rd_out(rdata),
     .addr_in(macro_address),
     .we_in(macro_we),
     .wd_in(macro_wdata),
-    .clk(clk),
+    .clk(macro_clock),
     .ce_in(macro_ce)
   );
 

@@ -170,6 +170,7 @@ module pmh_stride
     pmh_sram_256x64 table_bank (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .ce(bank_ce[bank]),
       .we(bank_we[bank]),
       .address(bank_address[bank]),
