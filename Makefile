@@ -78,7 +78,8 @@ reset-xcheck: $(BUILD)/final/$(DESIGN_NAME).odb
 power: $(BUILD)/final/$(DESIGN_NAME).odb
 	python3 scripts/power.py $(BUILD)
 
-ir: power
+# the IR map reads the power run's tables, so it follows power in own-checks, and runs even when a power ratio fails
+ir: $(BUILD)/final/$(DESIGN_NAME).odb
 	python3 scripts/ir.py $(BUILD)
 
 $(LIB_COPY)/%.lib:

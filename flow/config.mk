@@ -101,6 +101,10 @@ export DRT_ITERATIONS = 10
 # eco
 # ps of hold kept on the routed wires, where the flow's two-corner view reads about 2 ps below sign-off's
 export ECO_HOLD_MARGIN = 5.0
+# ps of setup sought on the routed wires, where the flow's view read 3.4 ps above sign-off's on a port path in run r8
+export ECO_SETUP_MARGIN = 8.0
+# ps of hold through a cell before it may take the faster flavour
+export ECO_SETUP_HOLD_ROOM = 10.0
 
 # final
 # the fill takes the threshold implant of its neighbours, so each flavour has its own

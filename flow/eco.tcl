@@ -2,24 +2,43 @@ set design $::env(DESIGN_NAME)
 set stage_dir $::env(BUILD)/eco
 file mkdir $stage_dir
 
-# extraction drops the router's patches, so the swaps found here are applied in a session of their own
+# extraction drops the router's patches, so the swaps found here are applied in a session of their own,
+# on the parasitics extracted here, since a swap changes no wire
 read_db $::env(BUILD)/route/$design.odb
-if {[info exists ::env(ECO_SWAPS)]} {
-  set block [ord::get_db_block]
-  set channel [open $::env(ECO_SWAPS)]
-  foreach line [split [read $channel] \n] {
-    if {$line eq ""} continue
-    lassign $line name regular
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $regular]
-  }
-  close $channel
-  write_db $stage_dir/$design.odb
-  exit
-}
 set ::clock_tree_built 1
 source flow/corners.tcl
 free_test_pins
 set block [ord::get_db_block]
+if {[info exists ::env(ECO_SWAPS)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/routed.spef
+  }
+  tee -variable before_setup {report_worst_slack -max -digits 1}
+  tee -variable before_hold {report_worst_slack -min -digits 1}
+  set channel [open $::env(ECO_SWAPS)]
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    lassign $line name flavour
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $flavour]
+  }
+  close $channel
+
+  # the swaps together may cost neither setup nor hold
+  tee -variable after_setup {report_worst_slack -max -digits 1}
+  tee -variable after_hold {report_worst_slack -min -digits 1}
+  if {[lindex $after_setup end] < min(0.0, [lindex $before_setup end])} {
+    error "the threshold swaps cost setup: [lindex $before_setup end] ps before, [lindex $after_setup end] ps after"
+  }
+  if {[lindex $after_hold end] < min(0.0, [lindex $before_hold end])} {
+    error "the threshold swaps cost hold: [lindex $before_hold end] ps before, [lindex $after_hold end] ps after"
+  }
+  set channel [open $stage_dir/eco.txt a]
+  puts $channel "eco_setup_wns_ps [lindex $after_setup end]"
+  puts $channel "eco_hold_wns_ps [lindex $after_hold end]"
+  close $channel
+  write_db $stage_dir/$design.odb
+  exit
+}
 
 # timing on the routed wires, as the final stage extracts them
 define_process_corner -ext_model_index 0 X
@@ -31,30 +50,49 @@ foreach corner {slow fast} {
 tee -variable before_setup {report_worst_slack -max -digits 1}
 tee -variable before_hold {report_worst_slack -min -digits 1}
 
-# hold: every data-path cell of a low threshold flavour on a path under the margin takes the regular flavour
-# the flavours share footprint and pins, so no wire changes and the routing stays as it is
-set swaps {}
-set margin [expr {$::env(ECO_HOLD_MARGIN) / 1000.0}]
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {$pin eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base]} continue
-    set regular [[ord::get_db] findMaster ${base}R]
-    if {$regular eq "NULL" || [dict exists $swaps [$inst getName]]} continue
-    dict set swaps [$inst getName] [list $master ${base}R]
-    $inst swapMaster $regular
+# data-path cells on the paths under a margin, gathered before any swap, since a swap frees the paths found
+proc path_cells {delay margin} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$pin eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      dict set cells [[sta::sta_to_db_inst [$pin instance]] getName] $pin
+    }
   }
+  return $cells
 }
 
-# a swap that costs setup is taken back
-tee -variable after_setup {report_worst_slack -max -digits 1}
-if {[lindex $after_setup end] < min(0.0, [lindex $before_setup end])} {
-  error "the threshold swaps cost setup: [lindex $before_setup end] ps before, [lindex $after_setup end] ps after"
+# hold: every low-flavour cell on a path under the margin takes the regular flavour
+# the flavours share footprint and pins, so no wire changes and the routing stays as it is
+# the session keeps the sdc's units, so margins and slacks are in ps
+set swaps {}
+set margin $::env(ECO_HOLD_MARGIN)
+dict for {name pin} [path_cells min $margin] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base]} continue
+  if {[[ord::get_db] findMaster ${base}R] eq "NULL"} continue
+  dict set swaps $name [list $master ${base}R]
 }
-tee -variable after_hold {report_worst_slack -min -digits 1}
+
+# setup: a regular-flavour logic cell on a path under the margin takes the low flavour where hold through it has
+# room to spare; flops, clock gates and the cells taken for hold keep their flavour
+# both lists are read before any swap, because this session's timer read -1144 ps of setup after swaps that a
+# fresh session timed at +16.9 ps
+set room {}
+dict for {name pin} [path_cells max $::env(ECO_SETUP_MARGIN)] {
+  dict set room $name [get_property $pin slack_min]
+}
+dict for {name hold_slack} $room {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)R$} $master -> base]} continue
+  if {$hold_slack < $::env(ECO_SETUP_HOLD_ROOM) || [dict exists $swaps $name]} continue
+  if {[[ord::get_db] findMaster ${base}L] eq "NULL"} continue
+  dict set swaps $name [list $master ${base}L]
+}
+
 set channel [open $stage_dir/swaps.txt w]
 dict for {name change} $swaps {
   puts $channel [list $name [lindex $change 1]]
@@ -69,6 +107,4 @@ puts $channel "threshold_swaps [dict size $swaps]"
 dict for {name change} $swaps {
   puts $channel "swap $name [join $change { to }]"
 }
-puts $channel "eco_setup_wns_ps [lindex $after_setup end]"
-puts $channel "eco_hold_wns_ps [lindex $after_hold end]"
 close $channel

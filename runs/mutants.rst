@@ -103,3 +103,27 @@ The specification states neither a PDC replacement policy nor a PDC fill queue d
 several walks to one PDC set are not checked. The bench checks test mode only for a reset held over several
 cycles. It does not check the exact edge at which a domain leaves reset in test mode, because the specification
 gives only the pin behaviour.
+
+Draw after the clock-gating change
+----------------------------------
+
+Commit e10933a added a clock gate to each macro wrapper and one in front of the selector's line gates, which
+changes the set of mutants and so the draw. ``make test`` on that RTL caught 27 of 30 in the general draw (90%,
+against 85%) and 18 of 20 in the control draw (90%, against 70%). Survivors 2, 25 and 98 are those listed above,
+on lines that moved by two. Two are new. The reasoning below finds no outcome at the ports that either one
+changes, but neither was proved equivalent.
+
+.. list-table:: New survivors
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no test catches it
+   * - ``pmh_rf_32x46.sv:52``, enable of the replay queue's macro clock gate stuck at 1 (general)
+     - The register file is then clocked at every edge, and it acts only at an edge with a read or write enable, so
+       no stored or read data changes. Only the clock power differs, which ``scripts/power.py`` measures and the
+       bench does not.
+   * - ``pmh_replay.sv:278``, reset of the replay queue's entry flags removed (control)
+     - Only entries between the head and the tail are examined or released, and committing an entry writes all of
+       its flags, so flags left over from before a reset are overwritten before anything reads them. An end report
+       can still set ``done`` on a free entry, which the commit then overwrites.

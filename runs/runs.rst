@@ -118,3 +118,23 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 45,401
      - 7,024
      - route-r7
+   * - r8
+     - make signoff, clean checkout
+     - -0.9
+     - -3.4
+     - +1.3
+     - 0
+     - 0
+     - 45,391
+     - 7,023
+     - signoff-r8
+   * - r8e
+     - ECO on r8 (setup pass)
+     - met
+     - 0
+     - met
+     - 0
+     - \-
+     - 45,391
+     - 7,023
+     - signoff-r8
