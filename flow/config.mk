@@ -74,6 +74,10 @@ export CTS_GATE_CLUSTER_DIAMETER = 20
 export CTS_MACRO_GATE_OFFSET = 3.0
 export CTS_MACRO_GATE_REACH = 10.0
 export CTS_MACRO_FAR_GATE_CELL = ICGx8DC_ASAP7_75t_R
+# ps from the mean arrival of the clk port registers that an early one is brought to, at most so many buffers each
+export CTS_PORT_SKEW_TARGET = 20.0
+export CTS_PORT_BUFFERS_MAX = 6
+export CTS_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_SETUP_MARGIN = 0.0
 # ps beyond the fast corner's hold and the sdc's uncertainty
 export CTS_HOLD_MARGIN = 5.0

@@ -231,6 +231,57 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 free_test_pins
 estimate_parasitics -placement
+
+# ungated port registers hang on the tree's leaves and lead the clones by up to 80 ps, against a 55.6 ps limit,
+# so each early one gets buffers on its clock pin until it is near the mean of the clk port registers
+proc port_arrivals {names} {
+  set arrivals {}
+  foreach name $names {
+    dict set arrivals $name [get_property [sta::find_pin $name/CLK] arrival_max_rise]
+  }
+  return $arrivals
+}
+set clk_port_registers {}
+foreach name [dict keys $port_registers] {
+  set pin [sta::find_pin $name/CLK]
+  if {$pin eq "NULL" || ![regexp {^(SDF|DFF)} [[[$block findInst $name] getMaster] getName]]} continue
+  if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend clk_port_registers $name
+  }
+}
+set arrivals [port_arrivals $clk_port_registers]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set port_buffers 0
+proc delay_clock {name count} {
+  set location [lmap value [[[ord::get_db_block] findInst $name] getLocation] {expr {$value / 1000.0}}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER) -load_pins [sta::find_pin $name/CLK] -location $location \
+      -buffer_name port_clock_delay_$::port_buffers -net_name port_clock_$::port_buffers
+    incr ::port_buffers
+  }
+}
+
+# one buffer on each early register shows what a buffer adds there, and the rest follow in one step
+set early [dict filter $arrivals script {name arrival} {expr {$arrival < $mean - $::env(CTS_PORT_SKEW_TARGET)}}]
+dict for {name arrival} $early {
+  delay_clock $name 1
+}
+estimate_parasitics -placement
+dict for {name arrival} $early {
+  set after [get_property [sta::find_pin $name/CLK] arrival_max_rise]
+  set step [expr {max($after - $arrival, 1.0)}]
+  set more [expr {int(ceil(($mean - $::env(CTS_PORT_SKEW_TARGET) - $after) / $step))}]
+  delay_clock $name [expr {min($more, $::env(CTS_PORT_BUFFERS_MAX) - 1)}]
+}
+if {$port_buffers} {
+  detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
+  read_sdc $::env(SDC_FILE)
+  free_test_pins
+  estimate_parasitics -placement
+}
+set arrivals [port_arrivals $clk_port_registers]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set port_skew [expr {max([tcl::mathfunc::max {*}[dict values $arrivals]] - $mean, $mean - [tcl::mathfunc::min {*}[dict values $arrivals]])}]
 report_clock_skew > $stage_dir/skew_before_repair.rpt
 
 # the enables now reach every clone of their gate, so slew and load come first
@@ -291,6 +342,7 @@ puts $channel "clock_buffers $buffers"
 puts $channel "cell_area_um2 [format %.1f $cell_area]"
 puts $channel "trunk_nets [llength $trunks]"
 puts $channel "clock_gates $gate_count cloned_gates $clones whole_gates [llength $whole] macro_gates [llength $macro_gates] far_macro_gates $far_gates port_registers [dict size $port_registers]"
+puts $channel "port_clock_buffers $port_buffers port_skew_before_repair_ps [format %.1f $port_skew]"
 foreach pair $macro_gates {
   lassign $pair macro gate
   puts $channel "macro_clock $macro $gate"
