@@ -23,7 +23,9 @@ floorplan, clocking, power and timing budgets, and the verification plan. Figure
 and are replaced by measured ones as the runs are made.
 
 The RTL is frozen as of commit 867e8e3, the RTL of the first run to reach GDS and a full sign-off. A later change to
-the RTL needs a reason from a report, a review or a failing test, and its commit names that reason.
+the RTL needs a reason from a report, a review or a failing test, and its commit names that reason. One such change
+has been made, in commit e10933a: the power script's idle and partial-load ratios on run r7e (review finding R18)
+called for the macro clock gates and the selector's parent gate described under Clock gating.
 
 Names
 -----

@@ -130,9 +130,9 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - signoff-r8
    * - r8e
      - ECO on r8 (setup pass)
-     - met
+     - +16.9
      - 0
-     - met
+     - +1.3
      - 0
      - \-
      - 45,391

@@ -73,3 +73,7 @@ setup takes the low flavour where hold through it has 10 ps to spare. On r8's ro
     threshold_swaps 48
     eco_setup_wns_ps 16.9
     eco_hold_wns_ps 1.3
+
+``signoff run signoff/pmh.toml --only slack,clocks,electrical -j 4`` on r8e took 22 minutes. Slack passed 84 of 84,
+with setup at +16.9 ps and hold at +1.3 ps. The port register skew stayed at 55.7 ps, and electrical failed only on
+the pending row of ``scan_in[2]``, which that checkout still listed. The other checks were not run on r8e.

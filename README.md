@@ -9,43 +9,47 @@ walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 
 
 ![final layout of run r7e](runs/final.png)
 
-The design is **not signed off**. Run r7e is the routed database of run r7 (the flow of commit af87a93 on the RTL of
-commit 867e8e3) after the ECO stage of commit 54a159b. `signoff run signoff/pmh.toml` on it passed every check but
-two, each by a hair: the clock skew of one port register is 0.2 ps over its limit, and one scan input has no port
-buffer (the stitch stage buffers them from commit f874ba8, in no full run yet). The project's power script finds the
-idle and partial-load ratios over their limits, because the clock tree above the clock gates keeps toggling when the
-unit is idle. The table gives sign-off's figures for r7e unless it names another source.
+The design is **not signed off**. Run r8 is `make signoff` from a clean checkout of commit 9ec931b: synthesis to GDS,
+the views, `signoff run signoff/pmh.toml` and the project's own checks, in 131 minutes. Sign-off passed 24 checks and
+failed two, each by under a picosecond: setup on one port path (-0.9 ps) and the clock skew of one port register
+(0.1 ps over). Run r8e is r8's routed database after the ECO stage of commit 6bd03a5, whose new setup pass took
+setup to +16.9 ps in sign-off's slack check. The power script finds the idle and partial-load ratios over their
+limits on r8, because the clock tree above the clock gates kept toggling in idle. Commit e10933a restructures the
+clock gating for that, and commit 20b9143 balances the port registers; both are measured at the clock-tree stage
+only (estimates in runs/clock-gating.rst), in no routed run yet. The table gives sign-off's figures for r8 unless it
+names another source.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock, setup at SS, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | +3.1 ps | r7e | closed |
-| hold, 8 ps uncertainty, every mode and corner | slack >= 0 | +2.5 ps (the one r7 miss, -0.8 ps, fixed by the ECO) | r7e | closed |
-| port budgets, modes, exceptions | as the limits | sdc, constrained, exceptions pass in all four modes | r7e | closed |
-| port register skew | 5% of the period, 55.6 ps | 55.7 ps at SS (one register) | r7e | open |
-| clock-pin slew | 60 ps at TT | 40.8 ps | r7e | closed |
-| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | slew and load met; scan_in[2] unbuffered | r7e | open |
-| lookup throughput | <= 1.0 cycle a lookup over >= 200 PB hits | 224 lookups in 224 cycles | r7e, bench | closed |
-| PB-hit latency | <= 4 cycles | 4 | r7e, bench | closed |
-| standard cells | about 50,000 (ceiling 100,000) | 43,321 synthesized, 45,401 placed (WALKERS = 8) | r7e | closed |
-| starting utilization, aspect | 54%, about 1.2:1 | 54.22%, 162 x 135 um core, 1.200 | r7e, floorplan check | closed |
-| keep-out, pin sides, macro orientation, layers | as the plan | floorplan check 8 of 8 | r7e | closed |
-| SLVT share | <= 32% of cells | 0.7% | r7, scripts/check_cells.tcl | closed |
-| flops behind clock gates | >= 92% | 98.6% | r7, scripts/check_cells.tcl | closed |
-| signal routing | M1 to M7 | M2 to M7, no router violation | r7e | closed |
-| static IR drop, sign-off | <= 2.4% at walk-storm power | 0.99% at 67.3 mW (*estimate*: typical-only macro views) | r7e | closed |
-| static IR drop at 1.25 times walk-storm, macros at 4 mW, bump sources | <= 3% per rail | VDD 1.42%, VSS 1.44%, scripts/ir.py | r7e | closed |
-| idle power | <= 15% of walk-storm | 38.5% (2.60 of 6.77 mW of cells), scripts/power.py | r7e | open |
-| partial-load power | <= 40% of walk-storm | 53.4% (3.61 mW), scripts/power.py | r7e | open |
-| DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | r7e | closed |
-| testbench, gate-level, equivalence | every run passes | bench 12 of 12, gatesim, equiv and rtl pass | r7e | closed |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 93.3%, 95% | r7e | closed |
-| scan chains | 16, shift through every chain | scripts/scan_shift.py passes on the final netlist | r7e | closed |
-| control outputs after reset | never unknown | scripts/reset_xcheck.py passes on RTL and final netlist | r7e | closed |
+| main clock, setup at SS, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | -0.9 ps (6 endpoints); +16.9 ps after the ECO | r8, r8e | closed in r8e |
+| hold, 8 ps uncertainty, every mode and corner | slack >= 0 | +1.3 ps | r8, r8e | closed |
+| port budgets, modes, exceptions | as the limits | sdc, constrained, exceptions pass in all four modes | r8 | closed |
+| port register skew | 5% of the period, 55.6 ps | 55.7 ps at SS (one register) | r8, r8e | open |
+| clock-pin slew | 60 ps at TT | 40.9 ps | r8e | closed |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | met, every scan input buffered | r8 | closed |
+| lookup throughput | <= 1.0 cycle a lookup over >= 200 PB hits | 224 lookups in 224 cycles | r8, bench | closed |
+| PB-hit latency | <= 4 cycles | 4 | r8, bench | closed |
+| standard cells | about 50,000 (ceiling 100,000) | 43,321 synthesized, 45,389 placed (WALKERS = 8) | r8 | closed |
+| starting utilization, aspect | 54%, about 1.2:1 | 54.22%, 162 x 135 um core, 1.200 | r8, floorplan check | closed |
+| keep-out, pin sides, macro orientation, layers | as the plan | floorplan check 8 of 8 | r8 | closed |
+| SLVT share | <= 32% of cells | 0.8% | r8, scripts/check_cells.tcl | closed |
+| flops behind clock gates | >= 92% | 98.6% | r8, scripts/check_cells.tcl | closed |
+| signal routing | M1 to M7 | M2 to M7, no router violation | r8 | closed |
+| static IR drop, sign-off | <= 2.4% at walk-storm power | passes at 67.3 mW (*estimate*: typical-only macro views) | r8 | closed |
+| static IR drop at 1.25 times walk-storm, macros at 4 mW, bump sources | <= 3% per rail | VDD 1.42%, VSS 1.44%, scripts/ir.py | r8 | closed |
+| idle power | <= 15% of walk-storm | 38.5% (2.60 of 6.77 mW of cells), scripts/power.py; 14.8% at the clock-tree stage of commit 20b9143 (*estimate*) | r8 | open |
+| partial-load power | <= 40% of walk-storm | 53.4% (3.61 mW), scripts/power.py; 34.7% at the clock-tree stage of commit 20b9143 (*estimate*) | r8 | open |
+| DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | r8 | closed |
+| testbench, gate-level, equivalence | every run passes | bench 16 of 16, gatesim, equiv and rtl pass | r8 | closed |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 93.3%, 95% (90%, 90% on the RTL of e10933a) | r8, make test | closed |
+| scan chains | 16, shift through every chain | scripts/scan_shift.py passes on the final netlist | r8 | closed |
+| control outputs after reset | never unknown | scripts/reset_xcheck.py passes on RTL and final netlist | r8 | closed |
 
-Macro power is the kit's Liberty figure plus 4 mW a macro (61.4 mW in all), so every power and IR figure is an
+Macro power is the kit's Liberty figure plus 4 mW a macro (61.4 mW in all on r8), so every power and IR figure is an
 estimate. What is open, with its reason, stands in signoff/pending, and runs/signoff.csv holds sign-off's recorded
-figures. The RTL is frozen as of commit 867e8e3: a later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+figures. The RTL was frozen at commit 867e8e3. One change has followed, in commit e10933a, for the power ratios of
+r7e (review finding R18); any later RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Using the repository
 
