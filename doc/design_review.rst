@@ -224,3 +224,8 @@ testbench case. Run r6 is the first full sign-off.
        over the whole core, is 68.4%.
    * - R17
      - In r6 the worst clock pin reads 40.3 ps at the typical corner in sign-off's clocks check, against 60 ps.
+   * - R18
+     - On r8 idle standard-cell power was 38.5% and partial load 53.4% of walk-storm. On r10, with the gated tree,
+       the macro clock gates and the selector's parent gate, they are 16.8% and 36.2% (0.91 and 1.95 of 5.40 mW) in
+       ``scripts/power.py``, so partial load meets its limit and idle is 1.8 points over. The steps and their
+       clock-tree estimates are in runs/clock-gating.rst.

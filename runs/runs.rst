@@ -138,3 +138,13 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 45,391
      - 7,023
      - signoff-r8
+   * - r10
+     - final, GDS, full sign-off
+     - +23.8
+     - 0
+     - -5.1
+     - 0
+     - 0
+     - 47,680
+     - 7,155
+     - route-r10

@@ -7,46 +7,44 @@ translations into a 256-entry prefetch buffer: the free neighbour entries of eac
 free-distance table and a sampling table as in "Pushing the envelope on free TLB prefetching", section I-A2, and the
 walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 MHz with nine SRAM macros.
 
-![final layout of run r7e](runs/final.png)
+![final layout of run r10](runs/final.png)
 
-The design is **not signed off**. Run r8 is `make signoff` from a clean checkout of commit 9ec931b: synthesis to GDS,
-the views, `signoff run signoff/pmh.toml` and the project's own checks, in 131 minutes. Sign-off passed 24 checks and
-failed two, each by under a picosecond: setup on one port path (-0.9 ps) and the clock skew of one port register
-(0.1 ps over). Run r8e is r8's routed database after the ECO stage of commit 6bd03a5, whose new setup pass took
-setup to +16.9 ps in sign-off's slack check. The power script finds the idle and partial-load ratios over their
-limits on r8, because the clock tree above the clock gates kept toggling in idle. Commit e10933a restructures the
-clock gating for that, and commit 20b9143 balances the port registers; both are measured at the clock-tree stage
-only (estimates in runs/clock-gating.rst), in no routed run yet. The table gives sign-off's figures for r8 unless it
-names another source.
+The design is **not signed off**. Run r10 is `make signoff` at commit 20b9143, started at the clock tree from the
+stitched database of a run of the same scripts: clock tree to GDS, the views, `signoff run signoff/pmh.toml` and the
+project's own checks. It carries the gated clock tree and macro clock gates of commit e10933a and the port-register
+balancing of commit 20b9143. Sign-off fails hold by 5.1 ps on 14 scan paths, from one flop's QN straight into the
+next flop's SI across two gated trees, which the threshold-swap ECO cannot reach. Idle power is 16.8% of walk-storm
+against 15%, and the clocks check fails port-register skew (71.1 ps) and clock-pin slew on four pins. Run r8 is the last `make signoff` from a clean checkout (commit 9ec931b, 131 minutes). The table gives
+sign-off's figures for r10 unless it names another source.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock, setup at SS, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | -0.9 ps (6 endpoints); +16.9 ps after the ECO | r8, r8e | closed in r8e |
-| hold, 8 ps uncertainty, every mode and corner | slack >= 0 | +1.3 ps | r8, r8e | closed |
-| port budgets, modes, exceptions | as the limits | sdc, constrained, exceptions pass in all four modes | r8 | closed |
-| port register skew | 5% of the period, 55.6 ps | 55.7 ps at SS (one register) | r8, r8e | open |
-| clock-pin slew | 60 ps at TT | 40.9 ps | r8e | closed |
-| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | met, every scan input buffered | r8 | closed |
-| lookup throughput | <= 1.0 cycle a lookup over >= 200 PB hits | 224 lookups in 224 cycles | r8, bench | closed |
-| PB-hit latency | <= 4 cycles | 4 | r8, bench | closed |
-| standard cells | about 50,000 (ceiling 100,000) | 43,321 synthesized, 45,389 placed (WALKERS = 8) | r8 | closed |
-| starting utilization, aspect | 54%, about 1.2:1 | 54.22%, 162 x 135 um core, 1.200 | r8, floorplan check | closed |
-| keep-out, pin sides, macro orientation, layers | as the plan | floorplan check 8 of 8 | r8 | closed |
-| SLVT share | <= 32% of cells | 0.8% | r8, scripts/check_cells.tcl | closed |
-| flops behind clock gates | >= 92% | 98.6% | r8, scripts/check_cells.tcl | closed |
-| signal routing | M1 to M7 | M2 to M7, no router violation | r8 | closed |
-| static IR drop, sign-off | <= 2.4% at walk-storm power | passes at 67.3 mW (*estimate*: typical-only macro views) | r8 | closed |
-| static IR drop at 1.25 times walk-storm, macros at 4 mW, bump sources | <= 3% per rail | VDD 1.42%, VSS 1.44%, scripts/ir.py | r8 | closed |
-| idle power | <= 15% of walk-storm | 38.5% (2.60 of 6.77 mW of cells), scripts/power.py; 14.8% at the clock-tree stage of commit 20b9143 (*estimate*) | r8 | open |
-| partial-load power | <= 40% of walk-storm | 53.4% (3.61 mW), scripts/power.py; 34.7% at the clock-tree stage of commit 20b9143 (*estimate*) | r8 | open |
-| DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | r8 | closed |
-| testbench, gate-level, equivalence | every run passes | bench 16 of 16, gatesim, equiv and rtl pass | r8 | closed |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 93.3%, 95% (90%, 90% on the RTL of e10933a) | r8, make test | closed |
-| scan chains | 16, shift through every chain | scripts/scan_shift.py passes on the final netlist | r8 | closed |
-| control outputs after reset | never unknown | scripts/reset_xcheck.py passes on RTL and final netlist | r8 | closed |
+| main clock, setup at SS, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | +17.2 ps | r10 | closed |
+| hold, 8 ps uncertainty, every mode and corner | slack >= 0 | -5.1 ps at FF, 14 scan-in endpoints, -28.3 ps in all | r10 | open |
+| port budgets, modes, exceptions | as the limits | sdc, constrained, exceptions pass in all four modes | r10 | closed |
+| port register skew | 5% of the period, 55.6 ps | 71.1 ps at SS, 368 of 1,226 registers over (55.7 ps on r8) | r10 | open |
+| clock-pin slew | 60 ps at TT | 71.5 ps on 4 pins (40.9 ps on r8e) | r10 | open |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | electrical passes, every scan input buffered | r10 | closed |
+| lookup throughput | <= 1.0 cycle a lookup over >= 200 PB hits | 224 lookups in 224 cycles | r10, bench | closed |
+| PB-hit latency | <= 4 cycles | 4 | r10, bench | closed |
+| standard cells | about 50,000 (ceiling 100,000) | 47,678 placed (WALKERS = 8) | r10, scripts/check_cells.tcl | closed |
+| starting utilization, aspect | 54%, about 1.2:1 | 53.96%, 1.200 | r10, floorplan check | closed |
+| keep-out, pin sides, macro orientation, layers | as the plan | floorplan check 8 of 8 | r10 | closed |
+| SLVT share | <= 32% of cells | 0.7% | r10, scripts/check_cells.tcl | closed |
+| flops behind clock gates | >= 92% | 98.6% | r10, scripts/check_cells.tcl | closed |
+| signal routing | M1 to M7 | M2 to M7, no router violation | r10 | closed |
+| static IR drop, sign-off | <= 2.4% at walk-storm power | ir passes (*estimate*: typical-only macro views) | r10 | closed |
+| static IR drop at 1.25 times walk-storm, macros at 4 mW, bump sources | <= 3% per rail | VDD 1.16%, VSS 1.38%, scripts/ir.py | r10 | closed |
+| idle power | <= 15% of walk-storm | 16.8% (0.91 of 5.40 mW of cells), scripts/power.py | r10 | open |
+| partial-load power | <= 40% of walk-storm | 36.2% (1.95 mW), scripts/power.py | r10 | closed |
+| DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | r10 | closed |
+| testbench, gate-level, equivalence | every run passes | bench 16 of 16, gatesim, equiv and rtl pass | r10 | closed |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 90%, 90% (27 of 30, 18 of 20) | r10 | closed |
+| scan chains | 16, shift through every chain | scripts/scan_shift.py passes on the final netlist | r10 | closed |
+| control outputs after reset | never unknown | scripts/reset_xcheck.py passes on RTL and final netlist | r10 | closed |
 
-Macro power is the kit's Liberty figure plus 4 mW a macro (61.4 mW in all on r8), so every power and IR figure is an
-estimate. What is open, with its reason, stands in signoff/pending, and runs/signoff.csv holds sign-off's recorded
+Macro power is the kit's Liberty figure plus 4 mW a macro (45.0 mW in all on r10, 61.4 on r8), so every power and
+IR figure is an estimate. What is open, with its reason, stands in signoff/pending, and runs/signoff.csv holds sign-off's recorded
 figures. The RTL was frozen at commit 867e8e3. One change has followed, in commit e10933a, for the power ratios of
 r7e (review finding R18); any later RTL change needs a reason from a report, a review or a failing test, named in
 its commit.
