@@ -140,7 +140,7 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - signoff-r8
    * - r10
      - final, GDS, full sign-off
-     - +23.8
+     - +17.2
      - 0
      - -5.1
      - 0
