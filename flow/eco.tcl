@@ -16,12 +16,66 @@ if {[info exists ::env(ECO_SWAPS)]} {
   tee -variable before_setup {report_worst_slack -max -digits 1}
   tee -variable before_hold {report_worst_slack -min -digits 1}
   set channel [open $::env(ECO_SWAPS)]
+  set inserts {}
   foreach line [split [read $channel] \n] {
     if {$line eq ""} continue
-    lassign $line name flavour
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $flavour]
+    lassign $line name master pin_name
+    if {$pin_name ne ""} {
+      lappend inserts $name $pin_name $master
+      continue
+    }
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
   close $channel
+
+  # delay cells go beside their pins; only they may move in legalization, and the nets they touch are routed again
+  if {[llength $inserts]} {
+    set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
+      -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+    foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+      }
+    }
+    set micron [$block getDbUnitsPerMicron]
+    set touched {}
+    set index 0
+    foreach {name pin_name master} $inserts {
+      set iterm [[$block findInst $name] findITerm $pin_name]
+      set pin [sta::find_pin $name/$pin_name]
+      lappend touched [$iterm getNet]
+      set box [[$iterm getInst] getBBox]
+      set location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+      insert_buffer -buffer_cell $master -load_pins $pin -location $location -buffer_name eco_hold_$index \
+        -net_name eco_hold_net_$index
+      lappend touched [$iterm getNet]
+      incr index
+    }
+    detailed_placement
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $touched] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+    global_connect
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $stage_dir/patched.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $stage_dir/patched.spef
+    }
+  }
 
   # the swaps together may cost neither setup nor hold
   tee -variable after_setup {report_worst_slack -max -digits 1}
@@ -93,9 +147,47 @@ dict for {name hold_slack} $room {
   dict set swaps $name [list $master ${base}L]
 }
 
+# hold: an endpoint under the margin that its swaps cannot lift, such as a scan input fed straight from the
+# previous flop's QN, gets a delay cell in front of its pin, the smallest that covers the shortfall
+# a swap to the regular flavour adds about 2 ps at FF, and the cell's delay at SS must fit in the setup slack
+# the paths are read out first, since asking for a pin's setup slack retimes and frees them
+set short {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  set swapped 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$pin ne "NULL" && ![$pin is_top_level_port] && [dict exists $swaps [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      incr swapped
+    }
+  }
+  lappend short [list [get_property $path endpoint] [get_property $path slack] $swapped]
+}
+set inserts {}
+set uncovered {}
+foreach entry $short {
+  lassign $entry endpoint slack swapped
+  set shortfall [expr {$margin - $slack}]
+  if {$shortfall <= 2.0 * $swapped} continue
+  if {[$endpoint is_top_level_port]} {
+    lappend uncovered [get_full_name $endpoint]
+    continue
+  }
+  foreach {cell delay} $::env(ECO_HOLD_CELLS) {
+    if {$delay >= $shortfall} break
+  }
+  if {$delay < $shortfall || [get_property $endpoint slack_max] < 3.0 * $delay + $::env(ECO_SETUP_MARGIN)} {
+    lappend uncovered [get_full_name $endpoint]
+    continue
+  }
+  lappend inserts [list [[sta::sta_to_db_inst [$endpoint instance]] getName] $cell [get_property $endpoint lib_pin_name]]
+}
+
 set channel [open $stage_dir/swaps.txt w]
 dict for {name change} $swaps {
   puts $channel [list $name [lindex $change 1]]
+}
+foreach insert $inserts {
+  puts $channel $insert
 }
 close $channel
 file copy -force $::env(BUILD)/route/drc.rpt $stage_dir/drc.rpt
@@ -104,6 +196,11 @@ set channel [open $stage_dir/eco.txt w]
 puts $channel "routed_setup_wns_ps [lindex $before_setup end]"
 puts $channel "routed_hold_wns_ps [lindex $before_hold end]"
 puts $channel "threshold_swaps [dict size $swaps]"
+puts $channel "hold_cells [llength $inserts]"
+puts $channel "hold_uncovered [llength $uncovered]"
+foreach name $uncovered {
+  puts $channel "uncovered $name"
+}
 dict for {name change} $swaps {
   puts $channel "swap $name [join $change { to }]"
 }
