@@ -150,7 +150,7 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 	@grep -c "violation type:" $(@D)/drc.rpt || true
 
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN_NAME).odb
-	$(call stamp,ECO GRT ROUTE DRT,flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(BUILD)/route/$(DESIGN_NAME).odb)
+	$(call stamp,ECO,flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(BUILD)/route/$(DESIGN_NAME).odb)
 
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_openroad,flow/eco.tcl,eco)

@@ -123,8 +123,8 @@ export ECO_HOLD_MARGIN = 5.0
 export ECO_SETUP_MARGIN = 8.0
 # ps of hold through a cell before it may take the faster flavour
 export ECO_SETUP_HOLD_ROOM = 10.0
-# delay cells for hold, each with the ps it adds at FF under a light load
-export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28 HB4xp67_ASAP7_75t_R 36
+# cells of a capture clock, from the register up, that may take a faster flavour for hold
+export ECO_CLOCK_DEPTH = 5
 
 # final
 # the fill takes the threshold implant of its neighbours, so each flavour has its own

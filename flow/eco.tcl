@@ -16,66 +16,12 @@ if {[info exists ::env(ECO_SWAPS)]} {
   tee -variable before_setup {report_worst_slack -max -digits 1}
   tee -variable before_hold {report_worst_slack -min -digits 1}
   set channel [open $::env(ECO_SWAPS)]
-  set inserts {}
   foreach line [split [read $channel] \n] {
     if {$line eq ""} continue
-    lassign $line name master pin_name
-    if {$pin_name ne ""} {
-      lappend inserts $name $pin_name $master
-      continue
-    }
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    lassign $line name flavour
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $flavour]
   }
   close $channel
-
-  # delay cells go beside their pins; only they may move in legalization, and the nets they touch are routed again
-  if {[llength $inserts]} {
-    set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
-      -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
-    foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-    set placed {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend placed $inst
-      }
-    }
-    set micron [$block getDbUnitsPerMicron]
-    set touched {}
-    set index 0
-    foreach {name pin_name master} $inserts {
-      set iterm [[$block findInst $name] findITerm $pin_name]
-      set pin [sta::find_pin $name/$pin_name]
-      lappend touched [$iterm getNet]
-      set box [[$iterm getInst] getBBox]
-      set location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
-      insert_buffer -buffer_cell $master -load_pins $pin -location $location -buffer_name eco_hold_$index \
-        -net_name eco_hold_net_$index
-      lappend touched [$iterm getNet]
-      incr index
-    }
-    detailed_placement
-    foreach inst $placed {
-      $inst setPlacementStatus PLACED
-    }
-    foreach net [lsort -unique $touched] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
-    global_connect
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $stage_dir/patched.spef
-    foreach corner {slow fast} {
-      read_spef -corner $corner $stage_dir/patched.spef
-    }
-  }
 
   # the swaps together may cost neither setup nor hold
   tee -variable after_setup {report_worst_slack -max -digits 1}
@@ -148,9 +94,12 @@ dict for {name hold_slack} $room {
 }
 
 # hold: an endpoint under the margin that its swaps cannot lift, such as a scan input fed straight from the
-# previous flop's QN, gets a delay cell in front of its pin, the smallest that covers the shortfall
-# a swap to the regular flavour adds about 2 ps at FF, and the cell's delay at SS must fit in the setup slack
-# the paths are read out first, since asking for a pin's setup slack retimes and frees them
+# previous flop's QN, takes a faster flavour on the cells of its capture clock, from the register up
+# a delay cell there needs the block routed again, and the router stopped with DRT-1231 (a pin without access
+# point) when that was tried on the routed database of run r13
+# a swap stays only where it lifts the endpoint and costs neither the worst hold, the hold total nor setup
+# a swap to the regular flavour adds about 2 ps at FF
+# the paths are read out first, since the trial swaps retime and free them
 set short {}
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
   set swapped 0
@@ -162,32 +111,76 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
   }
   lappend short [list [get_property $path endpoint] [get_property $path slack] $swapped]
 }
-set inserts {}
+proc faster {master} {
+  if {[regexp {^(.*_ASAP7_75t_)R$} $master -> base]} {
+    return ${base}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base]} {
+    return ${base}SL
+  }
+  return ""
+}
+proc capture_cells {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [llength $cells] < $::env(ECO_CLOCK_DEPTH)} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    set cell [[$net getFirstOutput] getInst]
+    lappend cells $cell
+    set iterm [$cell findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$cell findITerm CLK]
+    }
+  }
+  return $cells
+}
+proc timing {} {
+  tee -variable hold {report_worst_slack -min -digits 2}
+  tee -variable total {report_tns -min -digits 2}
+  tee -variable setup {report_worst_slack -max -digits 2}
+  return [list [lindex $hold end] [lindex $total end] [lindex $setup end]]
+}
 set uncovered {}
+set clock_swaps {}
+set now [timing]
 foreach entry $short {
   lassign $entry endpoint slack swapped
-  set shortfall [expr {$margin - $slack}]
-  if {$shortfall <= 2.0 * $swapped} continue
+  if {$margin - $slack <= 2.0 * $swapped} continue
   if {[$endpoint is_top_level_port]} {
     lappend uncovered [get_full_name $endpoint]
     continue
   }
-  foreach {cell delay} $::env(ECO_HOLD_CELLS) {
-    if {$delay >= $shortfall} break
+  set slack [get_property $endpoint slack_min]
+  foreach cell [capture_cells [sta::sta_to_db_inst [$endpoint instance]]] {
+    set master [[$cell getMaster] getName]
+    while {$slack < $margin && [set flavour [faster $master]] ne "" && ![dict exists $swaps [$cell getName]]} {
+      $cell swapMaster [[ord::get_db] findMaster $flavour]
+      set trial [timing]
+      set lifted [get_property $endpoint slack_min]
+      lassign $now hold total setup
+      lassign $trial new_hold new_total new_setup
+      if {$lifted < $slack + 0.5 || $new_hold < $hold || $new_total < $total
+          || $new_setup < min($setup, $::env(ECO_SETUP_MARGIN))} {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      dict set clock_swaps [$cell getName] [list [expr {[dict exists $clock_swaps [$cell getName]]
+        ? [lindex [dict get $clock_swaps [$cell getName]] 0] : $master}] $flavour]
+      set master $flavour
+      set slack $lifted
+      set now $trial
+    }
   }
-  if {$delay < $shortfall || [get_property $endpoint slack_max] < 3.0 * $delay + $::env(ECO_SETUP_MARGIN)} {
+  if {$slack < 0.0} {
     lappend uncovered [get_full_name $endpoint]
-    continue
   }
-  lappend inserts [list [[sta::sta_to_db_inst [$endpoint instance]] getName] $cell [get_property $endpoint lib_pin_name]]
 }
+set swaps [dict merge $swaps $clock_swaps]
 
 set channel [open $stage_dir/swaps.txt w]
 dict for {name change} $swaps {
   puts $channel [list $name [lindex $change 1]]
-}
-foreach insert $inserts {
-  puts $channel $insert
 }
 close $channel
 file copy -force $::env(BUILD)/route/drc.rpt $stage_dir/drc.rpt
@@ -196,7 +189,7 @@ set channel [open $stage_dir/eco.txt w]
 puts $channel "routed_setup_wns_ps [lindex $before_setup end]"
 puts $channel "routed_hold_wns_ps [lindex $before_hold end]"
 puts $channel "threshold_swaps [dict size $swaps]"
-puts $channel "hold_cells [llength $inserts]"
+puts $channel "clock_swaps [dict size $clock_swaps]"
 puts $channel "hold_uncovered [llength $uncovered]"
 foreach name $uncovered {
   puts $channel "uncovered $name"

@@ -58,7 +58,7 @@ named in its commit.
 | `make test` | the test command: `signoff run signoff/pmh.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | the Murphi models of the locked update and of the lookup pipeline (rumur) |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under build/pmh/ |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | scan chains, clock tree, global and detailed routing, hold and threshold-swap ECO, fill and GDS |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | scan chains, clock tree, global and detailed routing, threshold-swap ECO for setup and hold, fill and GDS |
 | `make views` | the hand-off views: LEF, netlist, Liberty and SPEF for each corner, SDC for each mode, GDS |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` and the project's own checks |
 | `make own-checks` | floorplan, cell, scan-shift, reset, power and IR checks of the project's own |
