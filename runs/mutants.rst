@@ -127,3 +127,12 @@ changes, but neither was proved equivalent.
      - Only entries between the head and the tail are examined or released, and committing an entry writes all of
        its flags, so flags left over from before a reset are overwritten before anything reads them. An end report
        can still set ``done`` on a free entry, which the commit then overwrites.
+
+Draw of run r14
+---------------
+
+Run r14 caught 27 of 30 in the general draw and 17 of 20 in the control draw (85%, against 70%), on the same RTL
+as runs r12 and r13. The difference is mutant 99, ``pmh_pdc.sv:263`` with ``table_clear`` stuck at 0 in the PDC
+fill queue's drop condition. Runs r12 and r13 proved it equivalent, and in r14 its proof reached its limit of eight
+time frames and its property check did not finish, so it counts as a survivor. No test was added for it, since the
+earlier proofs show that no behaviour at the ports changes.

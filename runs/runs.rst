@@ -188,3 +188,93 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 47,283
      - 7,112
      - route-r13
+   * - r14a
+     - ECO with delay cells on r13's routed database, stopped in routing (DRT-1231); the flow's figures
+     - +12.3
+     - 0
+     - -14.9
+     - 0
+     - 826
+     - 47,337
+     - \-
+     - route-r14
+   * - r14
+     - make signoff from the ECO, r13's routed database; SIGNOFF PASS
+     - +9.2
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 47,283
+     - 7,112
+     - route-r14
+   * - c1
+     - clock tree from r13's stitched database, 45 um leaf clusters; the flow's figures
+     - +4.0
+     - 0
+     - +3.8
+     - \-
+     - \-
+     - 46,956
+     - 7,084
+     - clock-clusters
+   * - c2
+     - clock tree from r13's stitched database, 60 um leaf clusters; the flow's figures
+     - +5.3
+     - 0
+     - +2.1
+     - \-
+     - \-
+     - 47,170
+     - 7,105
+     - clock-clusters
+   * - c3
+     - clock tree from r13's stitched database, 80 um leaf clusters; the flow's figures
+     - +4.0
+     - 0
+     - +3.8
+     - \-
+     - \-
+     - 47,124
+     - 7,100
+     - clock-clusters
+   * - c4
+     - clock tree from r13's stitched database, 60 um, 45 ps port window; the flow's figures
+     - +3.0
+     - 0
+     - +3.9
+     - \-
+     - \-
+     - 47,248
+     - 7,113
+     - clock-clusters
+   * - c5
+     - clock tree from r13's stitched database, 30 sinks, 60 um; the flow's figures
+     - +1.8
+     - 0
+     - +3.3
+     - \-
+     - \-
+     - 46,816
+     - 7,067
+     - clock-clusters
+   * - c6
+     - clock tree from r13's stitched database, 40 sinks, 80 um; the flow's figures
+     - +2.7
+     - 0
+     - +2.4
+     - \-
+     - \-
+     - 47,048
+     - 7,090
+     - clock-clusters
+   * - c7
+     - clock tree from r13's stitched database, 30 sinks, 60 um, halves split again; the flow's figures
+     - +3.1
+     - 0
+     - +3.4
+     - \-
+     - \-
+     - 47,066
+     - 7,092
+     - clock-clusters
