@@ -9,15 +9,14 @@ walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 
 
 ![final layout of run r14](runs/final.png)
 
-The design is **not signed off**. Run r14 is `make signoff THREADS=8` in a checkout of commit 0ecaad7, whose RTL, flow and
-scripts later commits leave as they are. It gives **SIGNOFF PASS** (28 checks passed) and runs the project's own
-checks. Each stage is rebuilt only when the content of
-its inputs changes, and r14's stages were taken where they matched: synthesis to scan stitching from run r12, a clean
-checkout of commit 09250e7, the clock tree to detailed routing from run r13 (commit aa5b55a), and the ECO, fill, GDS,
-views and checks from r14 itself. The ECO closed hold by giving faster flavours to the capture clocks of the hops
-that r13 missed (runs/route-r14.rst). Idle power is 15.5% of walk-storm against 15% in the project's own power
-check, the one open target, so the design is not signed off. The table gives sign-off's figures for r14 unless it
-names another source.
+The design is **not signed off**. Run r14 is `make signoff THREADS=8` in a checkout of commit 0ecaad7, whose RTL and
+flow later commits leave as they are. It gives **SIGNOFF PASS** (28 checks passed) and runs the project's own checks.
+Each stage is rebuilt only when the content of its inputs changes, and r14's stages were taken where they matched:
+synthesis to scan stitching from run r12, a clean checkout of commit 09250e7, the clock tree to detailed routing from
+run r13 (commit aa5b55a), and the ECO, fill, GDS, views and checks from r14 itself. The ECO closed hold by giving
+faster flavours to the capture clocks of the hops that r13 missed (runs/route-r14.rst). Idle power is 15.5% of
+walk-storm against 15% in the project's own power check, the one open target, so the design is not signed off. The
+table gives sign-off's figures for r14 unless it names another source.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
