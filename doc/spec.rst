@@ -411,6 +411,11 @@ The selector's two line-buffer gates hang behind a third gate whose enable is ``
 response register, because their own enables come from the line's present bits too late for a gate ahead of a tree.
 A flop behind two gates is clocked only when both enables are high, and every capture implies ``leaf_valid``, so the
 parent gate changes no register's value.
+In the same way the start, position, rights and held gates of each walker hang behind its control gate, and the
+gate of each miss-queue and fill-skid entry behind its queue's pointer gate, which takes 48 gate clock pins off the
+ungated tree. A walker's start, PDC responses, reads and locked reads arrive only with ``start`` or outside IDLE,
+both of which the control gate's enable contains, and an entry is written only with a push or ``first_write``, which
+the pointer gate's enable contains.
 
 The clock tree has two kinds of gated branch. A gate whose enable has at least 150 ps of slack at placement and that
 clocks no port register stays one cell at the middle of its flops, and the tree builder gives it a tree of its own,

@@ -496,9 +496,10 @@ module pmh_lookup
     end
   end
 
+  // an entry is written only with a push, so its gate runs off the pointer gate's clock and stays off the ungated tree
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : misses
     pmh_clock_gate miss_gate (
-      .clk(clk),
+      .clk(miss_pointer_clock),
       .enable(miss_push && miss_write_pointer == 3'(entry)),
       .test_enable(scan_en),
       .gated_clk(miss_clock[entry])
@@ -566,8 +567,9 @@ module pmh_lookup
     assign first_here = first_write && fill_write_pointer == 3'(entry);
     assign second_here = second_write && second_pointer == 3'(entry);
 
+    // written only with first_write, which the pointer gate's enable contains
     pmh_clock_gate fill_gate (
-      .clk(clk),
+      .clk(fill_pointer_clock),
       .enable(first_here || second_here),
       .test_enable(scan_en),
       .gated_clk(fill_clock[entry])

@@ -302,8 +302,10 @@ module pmh_walker
   end
 
   // walk identity
+  // this gate and the walker's other three run off control_clock, whose enable covers theirs, to stay off the
+  // ungated tree
   pmh_clock_gate start_gate (
-    .clk(clk),
+    .clk(control_clock),
     .enable(start),
     .test_enable(scan_en),
     .gated_clk(start_clock)
@@ -338,7 +340,7 @@ module pmh_walker
   end
 
   pmh_clock_gate position_gate (
-    .clk(clk),
+    .clk(control_clock),
     .enable(position_enable),
     .test_enable(scan_en),
     .gated_clk(position_clock)
@@ -360,7 +362,7 @@ module pmh_walker
   assign rights_enable = pdc_for_me || read_arrived;
 
   pmh_clock_gate rights_gate (
-    .clk(clk),
+    .clk(control_clock),
     .enable(rights_enable),
     .test_enable(scan_en),
     .gated_clk(rights_clock)
@@ -383,7 +385,7 @@ module pmh_walker
   assign held_enable = read_arrived || lock_arrived;
 
   pmh_clock_gate held_gate (
-    .clk(clk),
+    .clk(control_clock),
     .enable(held_enable),
     .test_enable(scan_en),
     .gated_clk(held_clock)
