@@ -3,7 +3,7 @@ Leaf clusters of the clock tree
 
 In run r13 the clock tree ran about 0.57 mW of the 0.82 mW of idle cell power, and its leaf buffers on the ungated
 tree alone about 0.37 mW. Each of those 35 leaves drove six to eleven clock gate clock pins. Trials c1 to c8 asked
-whether fewer, larger leaves cut that power. Each is ``make cts`` at commit cde37dc with one or two settings changed,
+whether fewer, larger leaves cut that power, and c9 and c10 whether fewer gates on the ungated tree do. Each is ``make cts`` at commit cde37dc with one or two settings changed,
 started from r13's stitched database, followed by ``POWER_STAGE=cts scripts/power.py``, which simulates the three
 workloads on the clock-tree netlist with parasitics estimated from placement. Every power figure here is an
 *estimate*. In runs r10, r12 and r13 the final figure came out about 2 points above this one.
@@ -83,6 +83,45 @@ must reach, 171 gate clock pins of 2.19 fF each and the M2 and M3 wire to them, 
 set ``-sink_clustering_buffer`` for every tree, and its hold repair after the tree started from -151 ps on 2,622
 endpoints, so it was stopped there.
 
-None of the changes was kept. The next step for idle is fewer gate clock pins on the ungated tree. Hanging the four
-other gates of each walker below its control gate would take 32 of them off it, provided that the control gate's
-enable covers theirs in every cycle, which an assertion in the testbench would have to show.
+None of these changes was kept.
+
+Gates behind gates
+------------------
+
+Trials c9 and c10 change the RTL instead and start from synthesis, so their placement is their own. In c9 the start,
+position, rights and held gates of each walker run off the walker's control clock, whose enable covers theirs, which
+takes 32 gate clock pins off the ungated tree. Trial c10 adds the gate of each miss-queue and fill-skid entry behind
+its queue's pointer gate, 16 more. The bench passed 16 of 16 runs on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 14 12 12 12
+
+   * - Trial
+     - Change
+     - Idle ratio
+     - Idle (mW)
+     - Setup (ps)
+     - Hold (ps)
+   * - r13
+     - none
+     - 13.6%
+     - 0.674
+     - +4.6
+     - +2.6
+   * - c9
+     - walker gates behind the control gate
+     - 12.6%
+     - 0.621
+     - -4.4
+     - -10.1
+   * - c10
+     - c9 and the entry gates behind the pointer gates
+     - 12.2%
+     - 0.603
+     - -0.4
+     - +3.0
+
+Setup and hold are the clock-tree stage's own figures before global route. In c9, hold repair stopped at -10.1 ps on
+a PB scan hop, a matter of its placement rather than of the walker gates. The c10 change went into the RTL as commit
+83a4ca0 for the next full run.

@@ -278,3 +278,23 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 47,066
      - 7,092
      - clock-clusters
+   * - c9
+     - clock tree, walker gates behind the control gate, from synthesis; the flow's figures
+     - -4.4
+     - -16.3
+     - -10.1
+     - \-
+     - \-
+     - 47,812
+     - 7,173
+     - clock-clusters
+   * - c10
+     - clock tree, c9 and the entry gates behind the pointer gates, from synthesis; the flow's figures
+     - -0.4
+     - -0.4
+     - +3.0
+     - \-
+     - \-
+     - 47,534
+     - 7,147
+     - clock-clusters

@@ -9,14 +9,16 @@ walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 
 
 ![final layout of run r14](runs/final.png)
 
-The design is **not signed off**. Run r14 is `make signoff THREADS=8` in a checkout of commit 0ecaad7, whose RTL and
-flow later commits leave as they are. It gives **SIGNOFF PASS** (28 checks passed) and runs the project's own checks.
+The design is **not signed off**. Run r14 is `make signoff THREADS=8` in a checkout of commit 0ecaad7, and the commits
+up to 98eaf4a change only records. It gives **SIGNOFF PASS** (28 checks passed) and runs the project's own checks.
 Each stage is rebuilt only when the content of its inputs changes, and r14's stages were taken where they matched:
 synthesis to scan stitching from run r12, a clean checkout of commit 09250e7, the clock tree to detailed routing from
 run r13 (commit aa5b55a), and the ECO, fill, GDS, views and checks from r14 itself. The ECO closed hold by giving
 faster flavours to the capture clocks of the hops that r13 missed (runs/route-r14.rst). Idle power is 15.5% of
 walk-storm against 15% in the project's own power check, the one open target, so the design is not signed off. The
-table gives sign-off's figures for r14 unless it names another source.
+table gives sign-off's figures for r14 unless it names another source. Commit 83a4ca0 then hangs 48 clock gates
+behind parent gates for idle power (runs/clock-clusters.rst, trial c10); no run has yet taken that RTL past the
+clock tree, so none of the figures below rests on it.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -46,9 +48,9 @@ table gives sign-off's figures for r14 unless it names another source.
 
 Macro power is the kit's Liberty figure plus 4 mW a macro (45.0 mW in all on r14), so every power and IR figure is an
 estimate. What is open, with its reason, stands in signoff/pending, and runs/signoff.csv holds sign-off's recorded
-figures of r14. The RTL was frozen at commit 867e8e3. One change has followed, in commit e10933a, for the power
-ratios of r7e (review finding R18); any later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+figures of r14. The RTL was frozen at commit 867e8e3. Two changes have followed, in commit e10933a for the power
+ratios of r7e (review finding R18) and in commit 83a4ca0 for the idle ratio of r14; any later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Using the repository
 
