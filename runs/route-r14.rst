@@ -18,8 +18,9 @@ launching one by 23.0 ps and the capturing one by 12.8 ps::
     global route      172.9 ps       194.5 ps     +8.4 ps
     routed            149.9 ps       181.7 ps     -4.0 ps
 
-The launching flop hangs on a clone of the stride port gate with a 17 fF local net, the capturing one under the
-stride read gate's own short tree, and global-route parasitics overstate the longer wires more. Over the 8,380 scan
+The launching flop hangs on a clone of the stride port gate, whose net to its local buffers carried 17.5 fF at
+global route and 11.9 fF routed, and the capturing one under the stride read gate's own short tree. Global-route
+parasitics overstate the longer wires more. Over the 8,380 scan
 inputs, routed hold fell up to 32 ps below the global-route figure, so a larger hold margin at global route would
 have put delay cells on most hops.
 
