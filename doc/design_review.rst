@@ -3,9 +3,10 @@ Hedgehog-PMH Design Review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and
 recomputing its budgets. Findings R1 to R15 come from the first review and S1 to S6 from a second reading of the
-plan. R16 came from the first floorplan at the measured cell area, R17 from the clock slew at global route and R18
-from the first power run. R16 and R17 change the macro arrangement and R18 the clock structure, so each was worked
-through in the same way before the scripts or RTL were changed. Each was fixed in the plan, and the fixes stand in
+plan. R16 came from the first floorplan at the measured cell area, R17 from the clock slew at global route, R18
+from the first power run and R19 from the idle ratio of run r14. R16 and R17 change the macro arrangement and R18 and
+R19 the clock structure. R16 to R18 were worked through in the same way before the scripts or RTL were changed, and
+R19 after its RTL change, with a monitor in a copy of the testbench over 20 runs. Each was fixed in the plan, and the fixes stand in
 the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column names the testbench run or flow step that covers the finding.
 
 .. list-table::
@@ -150,6 +151,18 @@ the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column n
        behind one gate on ``leaf_valid``, and each macro wrapper gates its macro's clock with the macro's enable.
        Both RTL changes only remove edges at which no register or macro would change.
      - ``scripts/power.py`` on the final netlist, ``bench`` and ``equiv`` in sign-off
+   * - R19
+     - serious
+     - On r14 idle is still 15.5% of walk-storm. The ungated tree reaches 171 gate clock pins of 2.19 fF each and
+       runs about 0.57 of the 0.82 mW of cells in idle, and larger leaf clusters lower that only by leaving leaves over
+       the slew limit. A gate behind a gate would be wrong if a child's enable could rise while its parent's is low,
+       for example a PDC response reaching a walker in IDLE.
+     - Each walker's start, position, rights and held gates run off its control clock, and each miss-queue and
+       fill-skid entry gate off its queue's pointer clock, 48 gate clock pins fewer on the ungated tree. A PDC
+       response reaches only a walker in PDC_WAIT, since the walker and the PDC share ``rst``, and every other child
+       enable needs ``start`` or a state outside IDLE, or a push, which the parents' enables contain. No register
+       under the child gates has a reset.
+     - ``bench`` and ``equiv`` in sign-off, ``scripts/power.py`` on the final netlist
    * - S1
      - serious
      - With X in the PB, a lookup of X is accepted one edge before an invalidation. The drain finds the walkers and
@@ -230,3 +243,8 @@ testbench case. Run r6 is the first full sign-off.
        ``scripts/power.py``, so partial load meets its limit and idle is 1.8 points over. On r12, whose ungated tree
        also carries split leaves and port-register buffers, they are 17.6% and 37.0%. The steps and their clock-tree
        estimates are in runs/clock-gating.rst and runs/route-r11.rst.
+   * - R19
+     - The monitor found no cycle with a child enable high and its parent's low, over more than 5,000 PDC responses, and
+       every run passed. At the clock tree, trial c10 estimates idle at 12.2% of walk-storm against 13.6% for r13's
+       tree (runs/clock-clusters.rst). No run has yet taken the change to the final netlist, so the row of
+       signoff/pending stands.
