@@ -162,7 +162,9 @@ the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column n
        response reaches only a walker in PDC_WAIT, since the walker and the PDC share ``rst``, and every other child
        enable needs ``start`` or a state outside IDLE, or a push, which the parents' enables contain. No register
        under the child gates has a reset.
-     - ``bench`` and ``equiv`` in sign-off, ``scripts/power.py`` on the final netlist
+     - ``bench`` and ``equiv`` in sign-off, ``scripts/power.py`` on the final netlist. Nothing in the repository
+       checks the implication itself: sign-off's design check allows no bench that reaches inside the design, and
+       the RTL carries no assertion for it yet.
    * - S1
      - serious
      - With X in the PB, a lookup of X is accepted one edge before an invalidation. The drain finds the walkers and
