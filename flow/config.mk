@@ -103,8 +103,12 @@ export ROUTE_BOTTOM_LAYER = M2
 export ROUTE_TOP_LAYER = M7
 export ROUTE_CLOCK_BOTTOM_LAYER = M4
 export GRT_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
-# percent; r6 had 120 pins up to 18% over the slew limit on extracted wires that passed at global route
-export GRT_SLEW_MARGIN = 25
+# percent; r6 had 120 pins up to 18% over the slew limit on extracted wires that passed at global route, and r15 had
+# 7 pins 0.4% over on a net read 1.54 times slower extracted than here (up to 1.56 on other nets), with a 25% margin
+export GRT_SLEW_MARGIN = 40
+# ps at the slow corner on global-route wires for a register clock pin, about 56 ps at TT at r15's worst ratio of
+# 0.70 against sign-off's 60
+export GRT_CLOCK_PIN_SLEW_PS = 80
 export GRT_CAP_MARGIN = 15
 # ps kept at global route for what detailed routing and extraction take back
 export GRT_SETUP_MARGIN = 25.0

@@ -252,9 +252,9 @@ detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
 
 # timing against the built tree, ports against the mean arrival at their registers
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 free_test_pins
-estimate_parasitics -placement
 
 # the router keeps the clock layers only for nets above the leaves, so a leaf runs on M2 and M3 at about
 # 44 ohm/um, and in run r10 four register clock pins read 62 to 72 ps at TT against the limit of 60
@@ -401,9 +401,9 @@ for {set round 0} {$round < 2} {incr round} {
 }
 if {$port_buffers} {
   detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
+  estimate_parasitics -placement
   read_sdc $::env(SDC_FILE)
   free_test_pins
-  estimate_parasitics -placement
 }
 set arrivals [clk_arrivals]
 set mean [mean_of $arrivals]

@@ -7,12 +7,13 @@ file mkdir $stage_dir
 read_db $::env(BUILD)/route/$design.odb
 set ::clock_tree_built 1
 source flow/corners.tcl
-free_test_pins
 set block [ord::get_db_block]
 if {[info exists ::env(ECO_SWAPS)]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/routed.spef
   }
+  read_constraints
+  free_test_pins
   tee -variable before_setup {report_worst_slack -max -digits 1}
   tee -variable before_hold {report_worst_slack -min -digits 1}
   set channel [open $::env(ECO_SWAPS)]
@@ -47,6 +48,8 @@ write_spef $stage_dir/routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $stage_dir/routed.spef
 }
+read_constraints
+free_test_pins
 tee -variable before_setup {report_worst_slack -max -digits 1}
 tee -variable before_hold {report_worst_slack -min -digits 1}
 

@@ -38,6 +38,7 @@ write_spef $stage_dir/$design.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $stage_dir/$design.spef
 }
+read_constraints
 report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/setup_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/hold.rpt
