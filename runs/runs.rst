@@ -298,3 +298,13 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 47,534
      - 7,147
      - clock-clusters
+   * - r15
+     - make signoff from a clean checkout of 83a4ca0; SIGNOFF FAIL on four small items, own checks pass
+     - -1.7
+     - -1.7
+     - -16.3 (scan_out[2] in shift)
+     - 0
+     - 0
+     - 48,134
+     - 7,195
+     - route-r15
