@@ -17,8 +17,9 @@ run r13 (commit aa5b55a), and the ECO, fill, GDS, views and checks from r14 itse
 faster flavours to the capture clocks of the hops that r13 missed (runs/route-r14.rst). Idle power is 15.5% of
 walk-storm against 15% in the project's own power check, the one open target, so the design is not signed off. The
 table gives sign-off's figures for r14 unless it names another source. Commit 83a4ca0 then hangs 48 clock gates
-behind parent gates for idle power (runs/clock-clusters.rst, trial c10); no run has yet taken that RTL past the
-clock tree, so none of the figures below rests on it.
+behind parent gates for idle power (runs/clock-clusters.rst, trial c10). Run r15 took that RTL from a clean checkout
+through sign-off: the idle ratio fell to 14.0% in the project's power check, and sign-off failed on four small items
+that the flow had not timed (runs/route-r15.rst), so the figures below stay r14's.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
