@@ -79,8 +79,21 @@ dict for {name pin} [path_cells min $margin] {
   dict set swaps $name [list $master ${base}R]
 }
 
-# setup: a regular-flavour logic cell on a path under the margin takes the low flavour where hold through it has
-# room to spare; flops, clock gates and the cells taken for hold keep their flavour
+# the next faster flavour: regular to low, low to super-low
+proc faster {master} {
+  if {[regexp {^(.*_ASAP7_75t_)R$} $master -> base]} {
+    return ${base}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base]} {
+    return ${base}SL
+  }
+  return ""
+}
+
+# setup: a logic cell on a path under the margin takes the next faster flavour where hold through it has room to
+# spare; flops, clock gates and the cells taken for hold keep their flavour
+# the low flavour goes to super-low too, since global route read -16.5 ps on a path of run r16 whose regular cells
+# alone might not lift it
 # both lists are read before any swap, because this session's timer read -1144 ps of setup after swaps that a
 # fresh session timed at +16.9 ps
 set room {}
@@ -90,10 +103,10 @@ dict for {name pin} [path_cells max $::env(ECO_SETUP_MARGIN)] {
 dict for {name hold_slack} $room {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)R$} $master -> base]} continue
+  if {[regexp {^(SDF|DFF|ICG)} $master] || [set flavour [faster $master]] eq ""} continue
   if {$hold_slack < $::env(ECO_SETUP_HOLD_ROOM) || [dict exists $swaps $name]} continue
-  if {[[ord::get_db] findMaster ${base}L] eq "NULL"} continue
-  dict set swaps $name [list $master ${base}L]
+  if {[[ord::get_db] findMaster $flavour] eq "NULL"} continue
+  dict set swaps $name [list $master $flavour]
 }
 
 # hold: an endpoint under the margin that its swaps cannot lift, such as a scan input fed straight from the
@@ -113,15 +126,6 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
     }
   }
   lappend short [list [get_property $path endpoint] [get_property $path slack] $swapped]
-}
-proc faster {master} {
-  if {[regexp {^(.*_ASAP7_75t_)R$} $master -> base]} {
-    return ${base}L
-  }
-  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base]} {
-    return ${base}SL
-  }
-  return ""
 }
 proc capture_cells {inst} {
   set cells {}
