@@ -238,7 +238,9 @@ testbench case. Run r6 is the first full sign-off.
        (7,016 um\ :sup:`2` of cells over 11,824 um\ :sup:`2`), and sign-off's figure, which counts taps and macros
        over the whole core, is 68.4%.
    * - R17
-     - In r6 the worst clock pin reads 40.3 ps at the typical corner in sign-off's clocks check, against 60 ps.
+     - In r6 the worst clock pin reads 40.3 ps at the typical corner in sign-off's clocks check, against 60 ps. On r15
+       one register on the far half of a split leaf read 63.8 ps (runs/route-r15.rst); from commit 0bd9ec4 global
+       route gives the driver of any register clock pin above 80 ps at SS the next larger tree buffer.
    * - R18
      - On r8 idle standard-cell power was 38.5% and partial load 53.4% of walk-storm. On r10, with the gated tree,
        the macro clock gates and the selector's parent gate, they are 16.8% and 36.2% (0.91 and 1.95 of 5.40 mW) in
@@ -248,5 +250,5 @@ testbench case. Run r6 is the first full sign-off.
    * - R19
      - The monitor found no cycle with a child enable high and its parent's low, over more than 5,000 PDC responses, and
        every run passed. At the clock tree, trial c10 estimates idle at 12.2% of walk-storm against 13.6% for r13's
-       tree (runs/clock-clusters.rst). No run has yet taken the change to the final netlist, so the row of
-       signoff/pending stands.
+       tree (runs/clock-clusters.rst). On the final netlist ``scripts/power.py`` read idle at 14.0% of walk-storm on
+       run r15 and 13.8% on run r16, against 15%, so the target is met and its pending row is gone.

@@ -160,6 +160,6 @@ maximum RC is the same as the fast corner's minimum.
 Status
 ------
 
-The views above come from the flow's final database. The block is not signed off, and the figures that the views
-rest on (timing, power, IR) stand in the README's table of targets with the run that made them. The SRAM views are
+The views above come from the flow's final database. The block is signed off at run r16, and the figures that the
+views rest on (timing, power, IR) stand in the README's table of targets with the run that made them. The SRAM views are
 the kit's typical-only fake memories, so every macro timing and power figure is an *estimate*.

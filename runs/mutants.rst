@@ -136,3 +136,10 @@ as runs r12 and r13. The difference is mutant 99, ``pmh_pdc.sv:263`` with ``tabl
 fill queue's drop condition. Runs r12 and r13 proved it equivalent, and in r14 its proof reached its limit of eight
 time frames and its property check did not finish, so it counts as a survivor. No test was added for it, since the
 earlier proofs show that no behaviour at the ports changes.
+
+Draws of runs r15 and r16
+-------------------------
+
+Runs r15 and r16 drew on the RTL of commit 83a4ca0. Both caught 27 of 30 in the general draw (90%), with survivors 2,
+17 and 25 as above. In the control draw r15 caught 18 of 20 (90%), with survivor 98 and again mutant 99, whose proof
+did not finish, and r16 caught 19 of 20 (95%), with survivor 98 alone, since its proof found mutant 99 equivalent.

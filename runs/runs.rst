@@ -308,3 +308,13 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 48,134
      - 7,195
      - route-r15
+   * - r16
+     - make signoff from a clean checkout of 0bd9ec4, ECO onwards at 8d285dd; SIGNOFF PASS, own checks pass
+     - +13.1
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 48,022
+     - 7,204
+     - route-r16

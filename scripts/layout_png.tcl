@@ -1,5 +1,5 @@
 # usage: LAYOUT_DB=... IMAGE=... QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui scripts/layout_png.tcl
-# runs/final.png comes from this script on the final database of run r14, at RESOLUTION 0.4 um a pixel
+# runs/final.png comes from this script on the final database of run r16, at RESOLUTION 0.4 um a pixel
 read_db $::env(LAYOUT_DB)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
