@@ -86,7 +86,7 @@ max = 1.0
 figure = "bench_pb_hit_latency_max"
 max = 4
 
-# outline at RTL freeze: 54% starting utilization, 1.2:1, 164.16 x 137.16 um die
+# outline at RTL freeze: 54% starting utilization, 1.2:1, 164.48 x 137.43 um die
 [[goal]]
 figure = "die_area_um2"
 max = 22700
