@@ -1,5 +1,6 @@
 # usage: openroad -exit -no_init scripts/check_cells.tcl (DATABASE in the environment)
 read_db $::env(DATABASE)
+puts "database $::env(DATABASE)"
 
 set flops 0
 set gated 0

@@ -4,16 +4,17 @@ set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_F
 set passed 0
 set failed 0
 
-proc result {name problems} {
+# each line names the database that its item was read from
+proc result {name database problems} {
   if {[llength $problems]} {
     incr ::failed
-    puts "FAIL $name"
+    puts "FAIL $name ($database)"
     foreach problem [lrange $problems 0 9] {
       puts "  $problem"
     }
   } else {
     incr ::passed
-    puts "PASS $name"
+    puts "PASS $name ($database)"
   }
 }
 
@@ -94,7 +95,7 @@ set aspect [expr {[$core dx] / double([$core dy])}]
 if {abs($aspect - $::env(FLOORPLAN_ASPECT)) > 0.01} {
   lappend problems [format "core aspect %.3f, target %s" $aspect $::env(FLOORPLAN_ASPECT)]
 }
-result "utilization [format %.2f $utilization]% and aspect [format %.3f $aspect]" $problems
+set floorplan_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 # the placed design
 set block [open_block $placed_db]
@@ -104,6 +105,13 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set width [um $block [$core dx]]
 set height [um $block [$core dy]]
+
+# the floorplan's figures hold for the placed design only on the same core
+set placed_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+if {$placed_core ne $floorplan_core} {
+  lappend problems "core $placed_core in $placed_db, $floorplan_core in the floorplan"
+}
+result "utilization [format %.2f $utilization]% and aspect [format %.3f $aspect]" $floorplan_db $problems
 
 # macros: corners on the core's scale within 1 um, never turned by 90 degrees, pins facing the logic and on the M4 tracks
 # a corner that the scale pushes past the top or east edge is expected flush with that edge
@@ -160,7 +168,7 @@ foreach entry $plan {
     lappend problems "$label is [$inst getPlacementStatus]"
   }
 }
-result "macro positions, orientation and pin tracks" $problems
+result "macro positions, orientation and pin tracks" $placed_db $problems
 
 # the east port strip, between the macros and the core edge above the keep-out, stays open to cells
 set problems {}
@@ -175,7 +183,7 @@ set strip [um $block [expr {[$core xMax] - $east_edge}]]
 if {$strip < $::env(FLOORPLAN_GAP)} {
   lappend problems [format "%.2f um wide, under the %s um gap limit, so it takes no cells" $strip $::env(FLOORPLAN_GAP)]
 }
-result "east port strip [format %.2f $strip] um" $problems
+result "east port strip [format %.2f $strip] um" $placed_db $problems
 
 # keep-out: no cell, a placement blockage and M1 to M4 obstructions over the south-east corner
 set keepout [expr {round($::env(FLOORPLAN_KEEPOUT) * $micron)}]
@@ -220,7 +228,7 @@ foreach net [$block getNets] {
     }
   }
 }
-result "keep-out" $problems
+result "keep-out" $placed_db $problems
 
 # pins by edge and layer
 set sides {
@@ -263,7 +271,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result "pin sides and layers" $problems
+result "pin sides and layers" $placed_db $problems
 
 # routing layers: signals stay on M1 to M7, M8 and M9 carry supply only
 set problems {}
@@ -293,7 +301,7 @@ foreach net {VDD VSS} {
     lappend problems "$net has no straps on M8 and M9"
   }
 }
-result "routing layers" $problems
+result "routing layers" $placed_db $problems
 
 # gaps under the limit between macros hold no cells
 set problems {}
@@ -327,9 +335,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
-result "narrow gaps" $problems
+result "narrow gaps" $placed_db $problems
 
 # scan: every flop but the reset synchronizers' is a scan flop enabled by scan_en
+# after placement scan_en reaches the flops through a buffer tree, which is followed back to the port's net
+proc buffered_from {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set problems {}
 set scan_flops 0
 set kept 0
@@ -337,7 +362,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
-    set enable [[$inst findITerm SE] getNet]
+    set enable [buffered_from [[$inst findITerm SE] getNet]]
     if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
       lappend problems "[$inst getName] SE is not on scan_en"
     }
@@ -353,7 +378,7 @@ if {$kept != $::env(SCAN_KEPT_FLOPS)} {
 if {$scan_flops == 0} {
   lappend problems "no scan flops"
 }
-result "scan flops ($scan_flops, $kept kept)" $problems
+result "scan flops ($scan_flops, $kept kept)" $placed_db $problems
 
 puts "$passed passed, $failed failed"
 if {$failed} {

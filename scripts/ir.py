@@ -83,8 +83,7 @@ def loads(power, out):
     return database, cell_watts, macro_watts, enabled, len(duty)
 
 
-def sources(build, out):
-    path = build / "pdn/sources.toml"
+def sources(path, out):
     if not path.exists():
         raise Failure(f"{path} does not exist")
     points = tomllib.loads(path.read_text()).get("sources", {})
@@ -160,7 +159,9 @@ def main():
     # the database and the loads are those of the power run's walk_storm activity
     odb, cell_watts, macro_watts, enabled, macros = loads(power, out)
     mark = "" if odb == build / "final" / f"{DESIGN}.odb" else " (estimate)"
-    points = sources(build, out)
+    # an ECO keeps the grid and bumps of the database it starts from, so it reads that build's source points
+    source_file = absolute(os.environ.get("IR_SOURCES", build / "pdn/sources.toml"))
+    points = sources(source_file, out)
     (out / "units.lib").write_text(UNITS_LIB)
     env = dict(os.environ, IR_ODB=str(odb), IR_OUT=str(out), IR_SUPPLY=str(SUPPLY), PLATFORM_DIR=str(platform))
     with open(out / "ir.log", "w") as log:
@@ -174,7 +175,7 @@ def main():
     lines = [f"database {odb}",
              f"load {load * 1e3:.2f} mW: {SCALE} x (cells {cell_watts * 1e3:.2f} mW at walk_storm, "
              f"macros {macro_watts * 1e3:.2f} mW with {enabled} of {macros} enabled)",
-             f"sources {points['VDD']} VDD and {points['VSS']} VSS points from {build}/pdn/sources.toml", ""]
+             f"sources {points['VDD']} VDD and {points['VSS']} VSS points from {source_file}", ""]
     failures = []
     results = (out / "ir.txt").read_text().splitlines()
     if sorted(line.split()[0] for line in results) != ["VDD", "VSS"]:

@@ -14,6 +14,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = "pmh_top"
+DESIGN_JSON = os.environ.get("DESIGN_JSON", "design.json")
 WORKLOADS = ("walk_storm", "partial_load", "idle")
 RATIO_LIMITS = {"idle": 0.15, "partial_load": 0.40}
 MIN_ANNOTATED = 0.90
@@ -59,7 +60,7 @@ def settings(build, out):
     cell_libs = sorted(glob.glob(str(build / "lib/*_TT_nldm_*.lib")))
     if not cell_libs:
         raise Failure(f"no typical cell Liberty in {build}/lib")
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / DESIGN_JSON).read_text())
     macro_libs = [str(platform / "lib/NLDM" / f"{macro}.lib") for macro in design["macros"]]
     return {
         "PLATFORM_DIR": str(platform),
@@ -123,7 +124,9 @@ def cell_models(netlist, cell_libs, sim):
 
 
 def build_bench(netlist, models, design, sim):
-    sources = [*models, *sorted((ROOT / "tb/models").glob("*.sv")), netlist, ROOT / "rtl/pmh_pkg.sv"]
+    # the bench and its package come from the design file, so an ECO runs its patched copy
+    sources = [*models, *sorted((ROOT / "tb/models").glob("*.sv")), netlist]
+    sources += [ROOT / name for name in design["files"] if name.endswith("_pkg.sv")]
     sources += [ROOT / name for name in design["bench"]["files"]]
     sources.append(ROOT / "tests/power_trace.sv")
     digest = hashlib.sha256()
@@ -237,7 +240,10 @@ def main():
     mark = " (estimate)" if estimate else ""
     method = "extracted" if stage in ROUTED_STAGES else "estimated"
     source = "" if stage == "final" else f" ({method} here from {stage})"
-    lines = [f"netlist {netlist}", f"parasitics {spef}{source}", ""]
+    lines = [f"netlist {netlist}", f"parasitics {spef}{source}"]
+    if simulate_runs:
+        lines.append(f"bench {design['bench']['top']} of {DESIGN_JSON}")
+    lines.append("")
     lines.append(f"{'workload':14} {'cell mW':>9} {'internal':>9} {'switching':>9} {'leakage':>9} "
                  f"{'annotated':>9} {'window ns':>19} {'lookups':>8} {'offered':>8}")
     for workload in WORKLOADS:
@@ -319,6 +325,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except Failure as failure:
+    except (Failure, OSError) as failure:
         print(f"FAIL {failure}\nPOWER FAIL")
         sys.exit(1)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -22,14 +23,15 @@ def main():
     started = time.time()
     work = Path(arguments.work)
 
-    # design sources
+    # design sources, from the patched copy for an ECO
+    design_file = os.environ.get("DESIGN_JSON", "design.json")
     if arguments.design == "rtl":
         work.mkdir(parents=True, exist_ok=True)
-        files = [ROOT / name for name in json.loads((ROOT / "design.json").read_text())["files"]]
+        files = [ROOT / name for name in json.loads((ROOT / design_file).read_text())["files"]]
         for replacement in arguments.replace:
             original, copy = replacement.split("=", 1)
             if ROOT / original not in files:
-                raise CheckError(f"{original} is not an RTL file of design.json")
+                raise CheckError(f"{original} is not an RTL file of {design_file}")
             files[files.index(ROOT / original)] = Path(copy)
         gates = {gate for path in files for gate in re.findall(r"\bICG\w+_ASAP7_75t_\w+", path.read_text())}
         sources = [STAND_IN_PACKAGE, CLOCK_GATE_MODEL, clock_gate_models(work / "clock_gates.v", gates), *MACRO_MODELS,
@@ -42,7 +44,8 @@ def main():
             raise CheckError(f"no netlist {netlist}")
         work.mkdir(parents=True, exist_ok=True)
         sources = [*cell_models(work, read_netlist(netlist)), netlist]
-    print(f"XCHECK design {arguments.design}" + "".join(f", {text}" for text in arguments.replace))
+    source = f" of {design_file}" if arguments.design == "rtl" else ""
+    print(f"XCHECK design {arguments.design}{source}" + "".join(f", {text}" for text in arguments.replace))
 
     # four-state run in icarus, which leaves out the RTL's concurrent assertions (the Verilator bench runs them)
     compile_started = time.time()

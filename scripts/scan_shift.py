@@ -195,6 +195,9 @@ def main():
     chain_list = read_chain_list(arguments.chains)
     flops = {name for name, (master, _) in instances.items() if is_scan_flop(master)}
     listed = [name for _, order in chain_list.values() for name in order]
+    lengths = [len(chain_list[chain][1]) for chain in range(CHAINS)]
+    print(f"SCAN chain lengths {' '.join(map(str, lengths))} (chains 0 to {CHAINS - 1}), longest {max(lengths)}, "
+          f"{len(listed)} listed flops, {len(flops)} scan flops in the netlist")
     if len(set(listed)) != len(listed):
         problems.append("the chain list names a flop twice")
     for name in sorted(flops - set(listed))[:5]:
