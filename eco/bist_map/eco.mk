@@ -35,6 +35,9 @@ export BIST_MAP_FREE_MARGIN = 300
 export BIST_MAP_ROUTE_ROUNDS = 5
 # ps of hold sought at placement on the nets that the ECO touches; run r18 missed by 15.7 ps on a new chain hop
 export BIST_MAP_HOLD_MARGIN = 10.0
+# ps of hold sought on the other registers of the two clock leaves that take the new registers; run r19 missed by
+# 14.6 ps at SS in shift on one of them
+export BIST_MAP_LEAF_HOLD_MARGIN = 2.0
 export BIST_MAP_HOLD_CELL = HB1xp67_ASAP7_75t_R
 # nets of up to this many pins that touch a new cell may be buffered; larger ones are release 1.0's trees and ports
 export BIST_MAP_REPAIR_FANOUT = 8

@@ -99,6 +99,24 @@ foreach name $new_flops {
 # fan-in cones of the new registers, copied from the patched netlist down to nets that release 1.0 has:
 # its registers' outputs, ports and the nets that keep an RTL name; buffers are left out
 set copied {}
+
+# the net behind a port's buffer, since no port meets logic directly; ports under case analysis have no buffer
+proc behind_port {net} {
+  if {[llength [$net getBTerms]] == 0} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal]} {
+        return [[$inst findITerm Y] getNet]
+      }
+      return [[$inst findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
 proc copy_net {net} {
   if {[dict exists $::copied $net]} {
     return [dict get $::copied $net]
@@ -106,6 +124,7 @@ proc copy_net {net} {
   if {[string index $net 0] ne "_"} {
     set existing [$::block findNet [db_name $net]]
     if {$existing ne "NULL"} {
+      set existing [behind_port $existing]
       dict set ::copied $net $existing
       return $existing
     }
@@ -165,7 +184,7 @@ proc gate {master inputs} {
   return $output
 }
 proc port_net {name} {
-  return [[$::block findBTerm $name] getNet]
+  return [behind_port [[$::block findBTerm $name] getNet]]
 }
 proc flop_qn {register} {
   set names [lsearch -all -inline -glob [dict keys $::twin_of] "\\\\$register\\$*"]
@@ -427,11 +446,33 @@ foreach inst $added {
     }
   }
 }
+
+# the leaf nets that took the new registers load later, which takes hold from every register that they clock
+set leaf_endpoints {}
+foreach clock [list $engine_clock $status_clock] {
+  foreach load [$clock getITerms] {
+    set inst [$load getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      foreach pin {D SI} {
+        if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+          lappend leaf_endpoints "[$inst getName]/$pin"
+        }
+      }
+    }
+  }
+}
+set margins {}
+foreach endpoint $leaf_endpoints {
+  dict set margins $endpoint $::env(BIST_MAP_LEAF_HOLD_MARGIN)
+}
+foreach endpoint $endpoints {
+  dict set margins $endpoint $::env(BIST_MAP_HOLD_MARGIN)
+}
 set delayed 0
-foreach endpoint [lsort -unique $endpoints] {
+dict for {endpoint margin} $margins {
   for {set step 0} {$step < 4} {incr step} {
     set pin [get_pins $endpoint]
-    if {[get_property $pin slack_min] >= $::env(BIST_MAP_HOLD_MARGIN)} break
+    if {[get_property $pin slack_min] >= $margin} break
     insert_buffer -buffer_cell $::env(BIST_MAP_HOLD_CELL) -load_pins $pin -buffer_name bist_map_hold \
       -net_name bist_map_hold_net
     incr delayed
