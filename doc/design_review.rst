@@ -6,8 +6,15 @@ recomputing its budgets. Findings R1 to R15 come from the first review and S1 to
 plan. R16 came from the first floorplan at the measured cell area, R17 from the clock slew at global route, R18
 from the first power run and R19 from the idle ratio of run r14. R16 and R17 change the macro arrangement and R18 and
 R19 the clock structure. R16 to R18 were worked through in the same way before the scripts or RTL were changed, and
-R19 after its RTL change, with a monitor in a copy of the testbench over 20 runs. Each was fixed in the plan, and the fixes stand in
-the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column names the testbench run or flow step that covers the finding.
+R19 after its RTL change, with a monitor in a copy of the testbench over 20 runs. Release 1.1, a fail bit for each
+macro made as an ECO, changes the architecture and was reviewed in the same way against the requirements, the release
+1.0 specification and interface and the sign-off command's rules for ECOs. That review gave R20 to R25. R26 was
+found later, while the release 1.1 RTL was written, by working an engine reset through the map crossing and by a
+simulation of the patched RTL with the engine reset 1 to 20 ``clk`` cycles after its done and with ``bist_mode``
+lowered 0.5 ns after ``bist_done`` rose. Each of these was fixed in the plan, R26 in the patched RTL. R27, a fault of
+the release 1.0 RTL, was found by the ``mbist`` run of the patched testbench on the patched RTL and fixed in the
+patched RTL. The fixes stand in the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column
+names the testbench run or flow step that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +176,86 @@ the Hedgehog-PMH Specification and the Hedgehog-PMH Interface. The last column n
        enables a walker's start gate in every idle cycle, which no output shows, and every bench run then fails on
        ``start_within_control``. Synthesis ignores the assertions: the synthesized netlist is byte for byte that of
        run r16 (43,474 cells), and run r17 catches the fault.
+   * - R20
+     - serious
+     - The new ID and the new BIST_STATUS bits change the next state of eleven APB read-data registers. An ECO that
+       copies in their rebuilt input cones sweeps away the old read-multiplexer cells, and one that drops the units'
+       OR gates builds the same OR again from new cells. The [frozen] placement check then finds removed cells that
+       are not listed, and a bound on removed cells set before the run is missed.
+     - No cell is removed. The units' OR gates and ``bist_failed`` keep their cells, the map flops are a second load
+       on the nine wrapper flag nets, and the ID and BIST_STATUS changes are gates added ahead of the read-data
+       registers' D pins. The counts include the repeaters on the flag nets.
+     - [frozen] placement and the cell goals in ``signoff/pmh_bist_map.toml``
+   * - R21
+     - serious
+     - A bound on rerouted nets counted from the nets that the plan touches is missed on the first run, because the
+       detailed router also rewires neighbouring nets and clock trunks, and raising it afterwards would relax a
+       target. Rewired clock trunks also change the skew across the block.
+     - Rerouted nets and resized cells are recorded, not bounded. Setup and hold are closed again in every mode, and
+       the clock tree is measured again on the ECO database.
+     - Timing in every mode in the ECO's sign-off, ``make ECO=bist_map clock-tree`` on the ECO database, rerouted
+       nets and resized cells in the run record
+   * - R22
+     - moderate
+     - With done set, ``bist_mode`` falls or ``rst_n`` alone is asserted, and the engine clears done, fail and the map
+       at one ``clk`` edge. If each bit crossed on its own two-flop synchronizer, a ``pclk`` edge in that window could
+       resolve done as 1 and a map bit as 0, and one read would show done with a cleared map.
+     - The map crosses as qualified data. ``pclk`` registers load it when the synchronized done rises and clear when
+       it falls, and BIST_STATUS bits 0 to 10 come from them. This alone still fails on an engine reset shortly
+       after done (R26).
+     - ``mbist`` in the patched testbench, with a BIST_STATUS read in the first ``pclk`` cycle after each clearing
+       event
+   * - R23
+     - moderate
+     - A patched testbench with only a clean run and one fault in each macro passes both R22's fault and a map that
+       ``rst_n`` alone leaves set.
+     - The testbench adds ``rst_n`` alone and ``presetn`` alone during and after a run, ``bist_mode`` lowered early,
+       and a BIST_STATUS read in the first ``pclk`` cycle after each.
+     - Patched testbench on the patched RTL and on the final ECO netlist
+   * - R24
+     - moderate
+     - A sign-off configuration for the ECO with only the limits, the [frozen] table and the goals has no crossing
+       entries, so the crossing check fails on every crossing of release 1.0 and on the map.
+     - ``signoff/pmh_bist_map.toml`` repeats release 1.0's modes, macros, inserted ports, allowances and crossings,
+       and adds the map's qualified crossing.
+     - Crossing check in the ECO's sign-off
+   * - R25
+     - moderate
+     - The floorplan check reads utilization from the database of the floorplan stage, which the ECO does not make.
+       On the ECO's final database it would count filler and clock tree cells.
+     - Utilization is taken from the release 1.0 floorplan database, which the ECO leaves unchanged. The pin, macro,
+       chain and cell items run on the ECO database.
+     - Floorplan check on both databases, with utilization from the release 1.0 floorplan database
+   * - R26
+     - serious
+     - With R22's fix, the engine is reset (``rst_n`` alone, or ``bist_mode`` falling) within a few ``pclk`` cycles
+       after its done rises. The synchronized done is still high for two or three ``pclk`` edges after the engine
+       clears done and the map, so the single load can take a map already cleared, and one read shows done with a
+       cleared map. A faulty part then reads as passing. Found while the release 1.1 RTL was written, not in the
+       review of the plan.
+     - The map is taken into nine ``pclk`` registers at the first edge with the synchronized done high. A two-bit age
+       counts the edges with it high, and status-valid is set only if it is still high three edges later, four
+       ``pclk`` cycles after ``bist_done`` rises. The engine's done, and so the map, was then still high one full
+       ``pclk`` period after the edge that took the map, far beyond the 1.111 ns bound on the crossing paths.
+       BIST_STATUS reads 0 until status-valid is set, and status-valid and the map clear one ``pclk`` cycle after
+       ``bist_done`` falls. The ECO adds 21 registers, not 19.
+     - ``mbist`` in the patched testbench, with the engine reset (``rst_n`` alone, and ``bist_mode`` lowered) a few
+       ``pclk`` cycles after its done rises and BIST_STATUS read back to back around it
+   * - R27
+     - serious
+     - ``rst_n`` alone is asserted and released during a BIST run, with ``bist_mode`` still high. The ``bist_mode``
+       synchronizer (``bist_mode_sync_stage``) is reset by the synchronized ``rst_n``, so it reads 0 for two ``clk``
+       cycles after the release, and the functional reset (``rst_main | bist_mode_sync``) is low for those cycles.
+       ``l2t_req_ready`` and ``st_wait_ready`` are high at the third and fourth ``clk`` edges after the release, and
+       the run fails on ``functional port active while bist_mode is set`` at two release times. The release 1.0
+       testbench has no ``rst_n`` during a run, so release 1.0 passed. Found by the patched testbench, not in the
+       review.
+     - The ``bist_mode`` synchronizer has no reset, so it follows the pin through a reset of the ``clk`` domain and
+       the function stays in reset from ``rst_n`` through the whole run. In the ECO the reset input of the gate ahead
+       of each stage's D pin is tied inactive (a TIEHI on the AND2 ahead of the first stage, a TIELO on the NOR2 ahead
+       of the second), and no cell is removed.
+     - ``mbist`` in the patched testbench (``rst_n`` alone during a run, with the port checks) on the patched RTL and
+       on the final ECO netlist
    * - S1
      - serious
      - With X in the PB, a lookup of X is accepted one edge before an invalidation. The drain finds the walkers and
@@ -216,7 +303,8 @@ Covering runs
 -------------
 
 The flow and sign-off runs named in the table gave these results for the findings that rest on a run rather than on a
-testbench case. Run r6 is the first full sign-off.
+testbench case. Run r6 is the first full sign-off. The results for R20 to R26 are given in the run record of the
+release 1.1 ECO.
 
 .. list-table::
    :header-rows: 1

@@ -119,6 +119,8 @@ the driver, and fails if they differ. With the constraints' BUFx2 driver the lat
 17.5 ps at FF for ``clk``, the driver's own delay and the slower edge at the first tree buffer together, so the core
 must time the clock pins with its own driver and edge rate.
 
+For release 1.1, ``make ECO=bist_map clock-tree`` measures the ECO database in the same way.
+
 Contracts of the surrounding blocks
 -----------------------------------
 
@@ -159,19 +161,84 @@ Memory BIST runs with both clocks at their functional periods and both resets re
    in parallel.
 3. Wait for ``bist_done``. In the testbench run ``test=mbist`` it rises 288 ``pclk`` cycles (2.88 us, about 2,590
    ``clk`` cycles at 900 MHz) after ``bist_mode``. A run that has not ended after 4,000 ``pclk`` cycles is a failure.
-4. Read ``bist_fail`` with ``bist_done``, at the pin or as BIST_STATUS bit 1 over APB. High means that at least one
-   macro read a wrong value.
-5. Lower ``bist_mode``. ``bist_done`` and ``bist_fail`` clear within 8 ``pclk`` cycles, and the ``clk`` domain
-   leaves reset as after ``rst_n``.
+4. Read the result. In release 1.1 read BIST_STATUS over APB until bit 0 reads 1, a few ``pclk`` cycles after
+   ``bist_done`` rises. Bit 1 is then high if any macro read a wrong value, and bits 2 to 10 name the failing macros
+   (table below). In release 1.0 read ``bist_fail`` with ``bist_done``, at the pin or as BIST_STATUS bit 1. High
+   means that at least one macro read a wrong value.
+5. Lower ``bist_mode`` once the result has been read, since this clears it. In release 1.1 this means once
+   BIST_STATUS bit 0 reads 1, not once ``bist_done`` is seen. ``bist_done`` and ``bist_fail`` clear within 8
+   ``pclk`` cycles, BIST_STATUS just after them, and the ``clk`` domain leaves reset as after ``rst_n``.
+
+.. list-table:: BIST_STATUS fail bits, release 1.1
+   :header-rows: 1
+   :widths: 10 20 40 30
+
+   * - Bit
+     - Macro
+     - Instance in the netlist
+     - Kit macro
+   * - 2
+     - PB tags
+     - ``lookup.pb.tag_macro.macro``
+     - fakeram7_64x256
+   * - 3
+     - PB data
+     - ``lookup.pb.data_macro.macro``
+     - fakeram7_64x256
+   * - 4
+     - SQ way 0
+     - ``lookup.sq.ways[0].way_macro.macro``
+     - fakeram_32x46
+   * - 5
+     - SQ way 1
+     - ``lookup.sq.ways[1].way_macro.macro``
+     - fakeram_32x46
+   * - 6
+     - Stride bank 0
+     - ``stride.banks[0].table_bank.macro``
+     - fakeram_256x64
+   * - 7
+     - Stride bank 1
+     - ``stride.banks[1].table_bank.macro``
+     - fakeram_256x64
+   * - 8
+     - PDC tags
+     - ``walk.pdc.tag_ram.macro``
+     - fakeram7_64x256
+   * - 9
+     - PDC data
+     - ``walk.pdc.data_ram.macro``
+     - fakeram7_64x256
+   * - 10
+     - Replay queue
+     - ``walk.replay.queue_ram.macro``
+     - fakeregfile_32x46
+
+Software tells the releases apart by the ID register (0x000), which reads 0x504D4801 in release 1.0 and 0x504D4802
+in release 1.1. Only release 1.1 has bits 2 to 10, and in release 1.0 they read 0.
+
+In release 1.1 a read of BIST_STATUS returns either 0 or bit 0 set with the complete result of the run, whatever
+resets come between. After ``rst_n`` alone the result is lost, and with ``bist_mode`` still high a new run starts
+from the beginning. In release 1.1 the function stays in reset through such an ``rst_n``, whereas release 1.0, as a
+known fault, raises ``l2t_req_ready`` and ``st_wait_ready`` for two ``clk`` cycles after it rises. After ``presetn``
+alone BIST_STATUS reads 0 until shortly after ``bist_done`` has risen again, and then it holds the same result,
+because the engine keeps it while ``bist_mode`` is high. Lowering ``bist_mode`` before ``bist_done`` abandons the
+run, and nothing is reported. BIST_STATUS shows a result only once the block has seen the engine still holding it
+after it was taken, so ``rst_n`` alone or a fall of ``bist_mode`` in the first few ``pclk`` cycles after
+``bist_done`` rises can lose the result, and BIST_STATUS then reads 0 for that run. The Hedgehog-PMH Interface,
+section Memory BIST, gives the cycles.
 
 The testbench run ``test=mbist`` follows this procedure with a clean run and then, for each of the nine macros in
 turn, a run with a stuck-at-0 and one with a stuck-at-1 planted in that macro's model, each of which must end with
 ``bist_fail`` high. Sign-off runs it on the final netlist from three random starts and from all ones, and it passes
-on run r17.
+on run r17. For release 1.1 the patched testbench's ``mbist`` run also checks that each planted fault sets exactly
+its macro's bit, and reads BIST_STATUS around each reset alone and an early fall of ``bist_mode``. It also resets
+the engine (``rst_n`` alone, and ``bist_mode`` lowered) within a few ``pclk`` cycles of the rise of ``bist_done`` and
+reads BIST_STATUS back to back around it.
 
-The result is one bit for all nine macros. The block does not report which macro failed. Each macro wrapper holds
-its own sticky mismatch flag, which is a scan flop, but no procedure that unloads it after a run is defined or
-checked.
+In release 1.0 the result is one bit for all nine macros, and the block does not report which macro failed. Each
+macro wrapper holds its own sticky mismatch flag, which is a scan flop, but no procedure that unloads it after a run
+is defined or checked.
 
 Scan test
 ---------
@@ -198,7 +265,9 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
      - Shifts in the same cycles as the ``clk`` chains, its data padded to 553
 
 The 16 chains hold 8,380 flops, so a pattern takes 553 shift cycles (5.53 us at 10 ns) and its capture cycles. No
-ATPG pattern set is delivered, and no fault coverage has been computed.
+ATPG pattern set is delivered, and no fault coverage has been computed. These are the chains of release 1.0. In
+release 1.1 each flop added by the ECO joins the chain nearest to it, those on ``pclk`` chain 15, and the run record
+of the ECO gives the chain lengths.
 
 Power
 -----
@@ -436,3 +505,8 @@ Release 1.0 hands off the views of run r17, made by ``make signoff`` from a clea
 signed off with SIGNOFF PASS, also under ``--release``. The figures that the views rest on (timing, power, IR)
 stand in the README's table of targets with the run that made them. The SRAM views are the kit's typical-only fake
 memories, so every macro timing and power figure is an *estimate*.
+
+Release 1.1 is not signed off, and its views are not handed off. Run r19, the ECO on run r17's database, passes the
+function, equivalence, crossing and [frozen] checks and every one of the project's own checks, and fails on
+corner-to-corner spacing beside the rerouted nets, one hold miss in shift and fourteen ports whose new loads sit ahead
+of the port buffers. The run record of the ECO gives the figures, and signoff/pending lists the misses.

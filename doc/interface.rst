@@ -731,8 +731,8 @@ wrap.
      - ID
      - RO
      - pclk
-     - 0x504D4801
-     -
+     - 0x504D4802
+     - Release 1.1. Release 1.0 reads 0x504D4801.
    * - 0x004
      - SCRATCH
      - RW
@@ -744,7 +744,7 @@ wrap.
      - RO
      - pclk
      - 0
-     - [0] done, [1] fail, as on ``bist_done`` and ``bist_fail``.
+     - [0] done, [1] fail, [10:2] fail of each macro. Release 1.0 has [1:0] only. See BIST_STATUS.
    * - 0x100
      - CTRL
      - RW
@@ -797,6 +797,53 @@ wrap.
 A write to CTRL or FDT_THRESHOLD takes effect at one ``clk`` edge, and operations in flight around that edge may see
 either value. A read returns the value at the ``clk`` edge at which the read is done.
 
+BIST_STATUS
+~~~~~~~~~~~
+
+.. list-table:: BIST_STATUS, release 1.1
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - done
+     - The BIST run has ended and bits 10 to 1 hold its result.
+   * - 1
+     - fail
+     - OR of bits 10 to 2.
+   * - 2
+     - PB tags
+     - Macro ``lookup.pb.tag_macro`` read a wrong value.
+   * - 3
+     - PB data
+     - Macro ``lookup.pb.data_macro`` read a wrong value.
+   * - 4
+     - SQ way 0
+     - Macro ``lookup.sq.ways[0].way_macro`` read a wrong value.
+   * - 5
+     - SQ way 1
+     - Macro ``lookup.sq.ways[1].way_macro`` read a wrong value.
+   * - 6
+     - Stride bank 0
+     - Macro ``stride.banks[0].table_bank`` read a wrong value.
+   * - 7
+     - Stride bank 1
+     - Macro ``stride.banks[1].table_bank`` read a wrong value.
+   * - 8
+     - PDC tags
+     - Macro ``walk.pdc.tag_ram`` read a wrong value.
+   * - 9
+     - PDC data
+     - Macro ``walk.pdc.data_ram`` read a wrong value.
+   * - 10
+     - Replay queue
+     - Macro ``walk.replay.queue_ram`` read a wrong value.
+
+In release 1.0 bit 0 is ``bist_done`` and bit 1 is ``bist_fail``, as on the pins and in the same cycle, and bits 31
+to 2 read 0. When each bit changes is given under Memory BIST.
+
 Resets
 ------
 
@@ -847,9 +894,10 @@ accepts a transfer while the logic behind it is in reset.
    * - APB, ``clk`` registers
      - Reset. Accesses end with ``apb_pslverr`` (below).
      - Keep their values. A write in flight takes effect once or not at all.
-   * - ``bist_done``, ``bist_fail``
-     - Read 0. A BIST run in progress stops and starts again after the reset if ``bist_mode`` is still high.
-     - Reset to 0, then follow the ``clk`` side again.
+   * - ``bist_done``, ``bist_fail``, BIST_STATUS
+     - Clear (see Memory BIST). A BIST run in progress stops and starts again after the reset if ``bist_mode`` is
+       still high.
+     - Reset to 0, then follow the ``clk`` side again (see Memory BIST).
 
 Outputs reach their reset values at the first rising edge after the reset pin falls. A transfer at that edge is lost
 on both sides, since the surrounding blocks are reset by the same pin. After reset the root frame is 0, the
@@ -888,8 +936,67 @@ and treat its end like the end of a ``clk`` reset. The ``clk``-domain registers 
 
 A run takes ten operations at each of 256 addresses, about 2,600 ``clk`` cycles. ``bist_done`` then rises, with
 ``bist_fail`` high if any macro read a wrong value. Both stay until ``bist_mode`` falls and are then cleared. They are
-``pclk``-domain registers fed through synchronizers, and BIST_STATUS shows them. ``bist_mode`` must be static for the
-whole run.
+``pclk``-domain registers fed through synchronizers. ``bist_fail`` is valid only with ``bist_done`` and may rise
+during the run once a macro has failed. ``bist_mode`` must be static for a run to complete. In release 1.0
+BIST_STATUS shows the two pins as they are.
+
+In release 1.1 ``l2t_req_ready`` and ``st_wait_ready`` also stay low through ``rst_n`` alone during a run, from
+``rst_n`` falling until ``bist_mode`` falls, and the run starts again from the beginning. Release 1.0 has a known
+fault here. When ``rst_n`` alone is released during a run, both readies are high at the third and fourth rising
+``clk`` edges after the release, for two ``clk`` cycles, before the function is held in reset again (review finding
+R27). A core that keeps the L2 TLB and store unit idle during the run, as required above, offers no transfer in those
+cycles.
+
+BIST_STATUS in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 BIST_STATUS is held in ``pclk`` registers of its own, reset by ``presetn``, and bits 10 to 0 change
+together. Four ``pclk`` cycles after ``bist_done`` rises, if it has not fallen before then, bit 0 is set, bits 10 to
+2 take the result of the run and bit 1 takes their OR. They hold while ``bist_done`` stays high and clear one
+``pclk`` cycle after it falls. If ``bist_done`` falls sooner, BIST_STATUS stays 0 for that run. The delay lets the
+block see that the engine still held its result after the result was taken. Until bit 0 is set, bit 1 reads 0 even
+where ``bist_fail`` is high, and for a completed run it has the value of ``bist_fail``.
+
+A read returns BIST_STATUS as it stands in the cycle of the access's setup phase. It returns either 0, or bit 0 set
+with the complete result of the run, and never bit 0 set with part of the result or with a result already cleared. A
+read whose setup phase is in one of the first four cycles in which ``bist_done`` is high returns 0, and one whose
+setup phase is in the first cycle after ``bist_done`` falls returns the result if bit 0 was set.
+
+.. list-table:: BIST result around resets, release 1.1
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Event
+     - ``bist_done``, ``bist_fail``
+     - BIST_STATUS
+   * - ``bist_mode`` falls after ``bist_done``
+     - Cleared, as in release 1.0.
+     - Clears after ``bist_done`` falls, as above, or reads 0 throughout if ``bist_done`` fell before bit 0 was
+       set.
+   * - ``bist_mode`` falls before ``bist_done``
+     - The engine returns to idle with its result cleared. ``bist_done`` stays low, and ``bist_fail`` falls if it had
+       risen. Nothing is reported.
+     - Reads 0 throughout.
+   * - ``rst_n`` alone during a run
+     - The engine is reset and its result cleared. ``bist_done`` stays low, and ``bist_fail`` falls two or three
+       ``pclk`` cycles later if it had risen. With ``bist_mode`` still high, a new run starts from the beginning
+       after the reset, as in release 1.0.
+     - Reads 0 until the new run ends.
+   * - ``rst_n`` alone after a run
+     - The engine is reset and its result cleared, and both pins fall two or three ``pclk`` cycles later. A new run
+       starts as above.
+     - Holds the complete result until it clears after ``bist_done`` falls, then reads 0 until the new run ends.
+       If ``bist_done`` fell before bit 0 was set, the result of the first run is never shown.
+   * - ``presetn`` alone during a run
+     - Reset to 0. The run goes on, and the pins follow the engine again once the ``pclk`` domain leaves reset.
+     - Reset to 0, then as in a run without reset.
+   * - ``presetn`` alone after a run
+     - Reset to 0. The engine keeps its result while ``bist_mode`` is high, so the pins rise again through the
+       synchronizer once the ``pclk`` domain leaves reset.
+     - Reset to 0. Set again with the same result, as above, once ``bist_done`` rises again.
+
+In each case a read in the first ``pclk`` cycle after the event, or after the domain leaves reset, returns 0 or the
+complete result as above.
 
 Test modes
 ----------

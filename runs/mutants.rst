@@ -150,3 +150,11 @@ Draw of release run r17
 Run r17 drew on the RTL of commit 3fea4ad, whose only change from 83a4ca0 is assertions, which Yosys reads without,
 so the draw is r16's. It caught 27 of 30 in the general draw (90%) and 19 of 20 in the control draw (95%), with
 survivors 2, 17, 25 and 98 as above, in the ``make signoff`` run, the ``--release`` run and the ``--record`` run.
+
+Draw of the release 1.1 ECO, run r19
+------------------------------------
+
+Run r19 drew on the patched RTL of release 1.1. The patch adds lines to several units, so the draw moved little: it
+caught 27 of 30 in the general draw (90%), with survivors 2, 17 and 25 as above, and 18 of 20 in the control draw
+(90%), with survivor 98 and again mutant 99, whose equivalence proof did not finish on the loaded machine, as in
+r14 and r15. No test was added for 99, since the earlier proofs found it equivalent.

@@ -329,3 +329,24 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 48,022
      - 7,204
      - release-r17
+   * - r18
+     - ECO of release 1.1 on r17's database, held wires, three routing rounds; not signed off
+     - +13.0
+     - 0
+     - -15.7
+     - 0
+     - 1
+     - 48,155
+     - \-
+     - eco-r19
+   * - r19
+     - ECO of release 1.1 at 160a620, held wires, four routing rounds, hold cells; SIGNOFF FAIL (routing, drc,
+       slack, electrical, record), own checks pass
+     - +11.8
+     - 0
+     - -14.6
+     - 0
+     - 279
+     - 48,172
+     - 7,223
+     - eco-r19

@@ -9,13 +9,22 @@ walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 
 
 ![placement of the final database of run r17](runs/final.png)
 
-The design is **signed off** at release 1.0, run r17. Run r17 is one `make signoff` at ten threads (the default) from
-a clean checkout of commit 790abb3 with an empty build folder, followed on the same build by `signoff run
-signoff/pmh.toml --release` and by a run with `--record`, which writes runs/signoff.csv. Sign-off gives **SIGNOFF
-PASS** in the `make signoff` run and under `--release`, 30 checks passed each, and every one of the project's own
-checks passes (runs/release-r17.rst). The database is byte for byte that of run r16, because commit 790abb3 changes
-no flow input after r16 but for RTL assertions that synthesis ignores. The table gives sign-off's figures for r17
-unless it names another source.
+The design is **signed off** at release 1.0, run r17. Release 1.1 adds a fail bit for each macro to BIST_STATUS and
+fixes the `bist_mode` synchronizer's reset (review finding R27), as a functional ECO on the release 1.0 database; its
+state is given under Release 1.1. Run r17 is one `make signoff` at ten threads (the default) from a clean checkout of
+commit 790abb3 with an empty build folder, followed on the same build by `signoff run signoff/pmh.toml --release` and
+by a run with `--record`, which writes runs/signoff.csv. Sign-off gives **SIGNOFF PASS** in the `make signoff` run
+and under `--release`, 30 checks passed each, and every one of the project's own checks passes
+(runs/release-r17.rst). The table gives sign-off's figures for r17 unless it names another source.
+
+## Releases
+
+| release | commit | run | what changed | state |
+|---|---|---|---|---|
+| 1.0 | 790abb3 (built), 83cdde5 (records) | r17 | the block | signed off |
+| 1.1 | 160a620 (built), runs/eco-r19.rst (records) | r19 | a fail bit for each macro in BIST_STATUS, ID 0x504D4802, the `bist_mode` synchronizer without reset (R27); an ECO on the 1.0 database | not signed off: see Release 1.1 |
+
+## Release 1.0 targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -69,18 +78,54 @@ unchanged. Any later RTL change needs a reason from a report, a review or a fail
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. It delivers the `make views` files (GDS, LEF abstract, final netlist, Liberty and SPEF
+Release 1.0 is commit 83cdde5, whose flow inputs are those of commit 790abb3. It delivers the `make views` files (GDS, LEF abstract, final netlist, Liberty and SPEF
 at SS, FF and TT, SDC for the four modes), described in the integration notes, section Hand-off views, together with
 the RTL, testbench, constraints and flow that rebuild them. Its figures come from run r17 at commit 790abb3. A clean
 `make signoff` at ten threads took 2 h 44 min on a 15-core machine (detailed routing 87 min). The commits from
-790abb3 to `v1.0` change records, documents and the project's measurement scripts, and no input of any flow stage, so
-`make signoff` at `v1.0` rebuilds the same database.
+790abb3 to 83cdde5 change records, documents and the project's measurement scripts, and no input of any flow stage,
+so `make signoff` at 83cdde5 rebuilds the same database.
 
 Known limitations: the SRAM views are the kit's typical-only fake memories, so macro timing, power and IR are
 estimates. The timing models' clock-to-output arcs are pessimistic at 5 fF as stated above. BIST reports one result
-for all nine macros. Two weaknesses stay listed: the mutant survivors 2, 17, 25 and 98 with their reasoning
+for all nine macros, which release 1.1 changes, and a reset of the `clk` domain alone during a BIST run lets both
+readies rise for two cycles (review finding R27, fixed in release 1.1). Two weaknesses stay listed: the mutant survivors 2, 17, 25 and 98 with their reasoning
 (runs/mutants.rst), and the clock-driver upsizing at global route, which comes after the last hold repair and leaves
-hold on the upsized leaf to the ECO (runs/route-r16.rst). Nothing is open in signoff/pending.
+hold on the upsized leaf to the ECO (runs/route-r16.rst). Nothing of release 1.0 is open in signoff/pending.
+
+## Release 1.1
+
+Release 1.1 reports a fail bit for each macro: BIST_STATUS bits 10 to 2, with bit 0 and bit 1 taken from the same
+qualified crossing, and ID 0x504D4802 (the Hedgehog-PMH Interface, section Memory BIST). It also takes the reset off
+the `bist_mode` synchronizer, whose reset let the function leave reset for two cycles after `rst_n` alone ended in a
+BIST run (review finding R27). It is made as an ECO on the final database of release 1.0, as the specification's
+section Release 1.1 describes. The RTL and testbench changes are patches in `eco/bist_map/`, which make applies to a
+copy, and `make ECO=bist_map final` runs the ECO stage on `build/pmh/final/pmh_top.odb`, with its own sign-off
+configuration, `signoff/pmh_bist_map.toml`. `make signoff` runs it after release 1.0.
+
+Release 1.1 is **not signed off**. Run r19, the ECO on run r17's database at commit 160a620, gives SIGNOFF FAIL with
+routing, drc, slack and electrical failing, each listed in signoff/pending with the record check: corner-to-corner spacing where rerouted nets meet held release
+1.0 wires (routing and DRC), one hold miss in shift on a register whose clock leaf took new registers, and fourteen
+APB ports whose new loads sit ahead of the port buffers. The edit at the following commit addresses the last two; the
+first needs a change to how the ECO routes (runs/eco-r19.rst). The clean `make signoff` that rebuilds release 1.0 and
+then the ECO, and the `--release` and `--record` runs of both configurations, have not been run.
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| sign-off of the ECO database | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, slack, electrical, and record (no recorded row yet); 26 checks pass | r19 | open |
+| function of the map on the final netlist | every run passes | bench 16 of 16 on the patched RTL, gatesim 24 of 24 on the synthesized and final ECO netlists: a clean run, a stuck-at-0 and a stuck-at-1 in each macro setting exactly its bit, `rst_n` and `presetn` alone during and after a run, `bist_mode` lowered early and just as done rises | r19 | closed |
+| planted faults caught | the bench fails | faults 2 of 2: the swapped map bits (tests/cases/bist_map_swapped_bits.patch) and R19's patch | r19 | closed |
+| equivalence with the patched synthesis, rtl | every point proved | equiv 6 of 6, rtl 7 of 7 | r19 | closed |
+| crossings, the map's qualified crossing included | every crossing listed | crossings 14 of 14 | r19 | closed |
+| [frozen] against release 1.0's final database | ports, pins, pin order, outline, placement unchanged | frozen 5 of 5 | r19 | closed |
+| cells added, removed, moved | at most 160, 0, 0 (set before the first run) | 148, 0, 0; 0 resized and 1,203 nets rerouted, recorded | r19 | closed |
+| setup, every mode and corner | slack >= 0 | +11.8 ps at SS (r17: +13.1) | r19 | closed |
+| hold, every mode and corner | slack >= 0 | -14.6 ps at SS in shift, scan_in[15] to apb_prdata[13]; +1.1 ps at FF in the other modes | r19 | open |
+| routing rules and DRC | no violation | 279 corner-spacing violations; M2.S.6 17, M3.S.6 65 in the sampled windows | r19 | open |
+| port buffers | a buffer at each port | 14 APB ports meet new logic directly | r19 | open |
+| coverage, mutants of the patched RTL | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 90%, 90% (27 of 30, 18 of 20) | r19 | closed |
+| placement picture with the ECO cells marked | runs/eco.png | drawn from r19's database | r19 | closed |
+| own checks on the ECO database | each passes | floorplan 8 of 8 (utilization from the 1.0 floorplan), SLVT 0.6%, gated 98.4%, scan shift through 16 chains (longest 560), reset X-check, idle 13.8% and partial 34.1% (*estimate*), IR 1.16% and 1.38% (*estimate*), clock-tree table | r19 | closed |
+| 1.0 database rebuilt unchanged by the 1.1 commit | stamps or cmp | synthesis rebuilt and equal by cmp; later stages not rebuilt | this session | open |
 
 ## Using the repository
 
