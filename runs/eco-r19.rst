@@ -1,5 +1,5 @@
-Runs r18 and r19: release 1.1 as an ECO
-=======================================
+Runs r18 to r20: release 1.1 as an ECO
+======================================
 
 Release 1.1 adds a fail bit for each macro to BIST_STATUS and takes the reset off the ``bist_mode`` synchronizer
 (review finding R27), as an ECO on the final database of release 1.0. Runs r18 and r19 build the ECO stage of
@@ -157,5 +157,15 @@ the final netlist, power and the IR map (the IR map run by its script directly, 
 ECO from the edited script), and the clock-tree table, whose models' latency equals the measurement without the board
 driver.
 
-The edit that follows r19 (port nets taken behind their buffers, hold checked on the two clock leaves) has not been
-run through sign-off yet.
+Run r20
+-------
+
+Run r20 is the ECO at commit d063097, in a build folder of its own, with the edit that follows r19: port nets taken
+behind their buffers, and hold checked at placement on the registers of the two clock leaves that take new
+registers. It added 146 cells (15 delay cells) and routed in four rounds. Sign-off gives SIGNOFF FAIL: electrical
+now passes (the port buffers are mended, and the pending row is removed), equivalence, [frozen] (146 added, none
+moved or removed, 1,202 nets rerouted), gatesim, bench, faults and the other function checks pass, and routing
+(corner spacing, M2 103, M3 206, M4 3, M5 1), DRC (M2.S.6 27, M3.S.6 70 in the sampled windows), the shift hold miss
+(-14.3 ps at SS, the same path) and the record stay open. Setup is +10.9 ps at SS and hold +0.3 ps at FF in the other
+modes. The leaf check did not reach the miss: at placement it read that hold slack above its 2 ps margin, and why it
+differs from sign-off's by about 16 ps was not traced in this session.

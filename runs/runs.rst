@@ -350,3 +350,14 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 48,172
      - 7,223
      - eco-r19
+   * - r20
+     - ECO at d063097: ports behind their buffers, hold on the two leaves; SIGNOFF FAIL (routing, drc, slack,
+       record), electrical passes
+     - +10.9
+     - 0
+     - -14.3
+     - 0
+     - 313
+     - 48,170
+     - 7,222
+     - eco-r19

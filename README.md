@@ -22,7 +22,7 @@ and under `--release`, 30 checks passed each, and every one of the project's own
 | release | commit | run | what changed | state |
 |---|---|---|---|---|
 | 1.0 | 790abb3 (built), 83cdde5 (records) | r17 | the block | signed off |
-| 1.1 | 160a620 (built), runs/eco-r19.rst (records) | r19 | a fail bit for each macro in BIST_STATUS, ID 0x504D4802, the `bist_mode` synchronizer without reset (R27); an ECO on the 1.0 database | not signed off: see Release 1.1 |
+| 1.1 | d063097 (built), runs/eco-r19.rst (records) | r20 (r19 at 160a620) | a fail bit for each macro in BIST_STATUS, ID 0x504D4802, the `bist_mode` synchronizer without reset (R27); an ECO on the 1.0 database | not signed off: see Release 1.1 |
 
 ## Release 1.0 targets
 
@@ -105,13 +105,14 @@ configuration, `signoff/pmh_bist_map.toml`. `make signoff` runs it after release
 Release 1.1 is **not signed off**. Run r19, the ECO on run r17's database at commit 160a620, gives SIGNOFF FAIL with
 routing, drc, slack and electrical failing, each listed in signoff/pending with the record check: corner-to-corner spacing where rerouted nets meet held release
 1.0 wires (routing and DRC), one hold miss in shift on a register whose clock leaf took new registers, and fourteen
-APB ports whose new loads sit ahead of the port buffers. The edit at the following commit addresses the last two; the
-first needs a change to how the ECO routes (runs/eco-r19.rst). The clean `make signoff` that rebuilds release 1.0 and
+APB ports whose new loads sit ahead of the port buffers. Run r20, at commit d063097, mends the port buffers; the
+hold miss (-14.3 ps) and the corner spacing stay, the latter needing a change to how the ECO routes
+(runs/eco-r19.rst). The clean `make signoff` that rebuilds release 1.0 and
 then the ECO, and the `--release` and `--record` runs of both configurations, have not been run.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off of the ECO database | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, slack, electrical, and record (no recorded row yet); 26 checks pass | r19 | open |
+| sign-off of the ECO database | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, slack and record open (no recorded row yet), 26 checks pass; r19 also failed electrical | r20 | open |
 | function of the map on the final netlist | every run passes | bench 16 of 16 on the patched RTL, gatesim 24 of 24 on the synthesized and final ECO netlists: a clean run, a stuck-at-0 and a stuck-at-1 in each macro setting exactly its bit, `rst_n` and `presetn` alone during and after a run, `bist_mode` lowered early and just as done rises | r19 | closed |
 | planted faults caught | the bench fails | faults 2 of 2: the swapped map bits (tests/cases/bist_map_swapped_bits.patch) and R19's patch | r19 | closed |
 | equivalence with the patched synthesis, rtl | every point proved | equiv 6 of 6, rtl 7 of 7 | r19 | closed |
@@ -121,7 +122,7 @@ then the ECO, and the `--release` and `--record` runs of both configurations, ha
 | setup, every mode and corner | slack >= 0 | +11.8 ps at SS (r17: +13.1) | r19 | closed |
 | hold, every mode and corner | slack >= 0 | -14.6 ps at SS in shift, scan_in[15] to apb_prdata[13]; +1.1 ps at FF in the other modes | r19 | open |
 | routing rules and DRC | no violation | 279 corner-spacing violations; M2.S.6 17, M3.S.6 65 in the sampled windows | r19 | open |
-| port buffers | a buffer at each port | 14 APB ports meet new logic directly | r19 | open |
+| port buffers | a buffer at each port | 14 APB ports met new logic directly in r19; electrical passes in r20 | r20 | closed |
 | coverage, mutants of the patched RTL | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 90%, 90% (27 of 30, 18 of 20) | r19 | closed |
 | placement picture with the ECO cells marked | runs/eco.png | drawn from r19's database | r19 | closed |
 | own checks on the ECO database | each passes | floorplan 8 of 8 (utilization from the 1.0 floorplan), SLVT 0.6%, gated 98.4%, scan shift through 16 chains (longest 560), reset X-check, idle 13.8% and partial 34.1% (*estimate*), IR 1.16% and 1.38% (*estimate*), clock-tree table | r19 | closed |
