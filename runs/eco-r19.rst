@@ -169,3 +169,31 @@ moved or removed, 1,202 nets rerouted), gatesim, bench, faults and the other fun
 (-14.3 ps at SS, the same path) and the record stay open. Setup is +10.9 ps at SS and hold +0.3 ps at FF in the other
 modes. The leaf check did not reach the miss: at placement it read that hold slack above its 2 ps margin, and why it
 differs from sign-off's by about 16 ps was not traced in this session.
+
+Rebuild of release 1.0 and two causes found
+-------------------------------------------
+
+Release 1.0 was rebuilt by ``make final views`` at ten threads from a clean clone of commit da5b8d8 into an empty
+build folder. Every stage database (synth netlist, scan, floorplan, pdn, place, stitch, cts, grt, route, eco, final)
+and the final netlist are byte-identical with run r17's, as are the LEF, Liberty and SDC views. The GDS differs only
+in the date fields of its BGNLIB and BGNSTR records (8,839,471 records, all others equal), and the SPEF files only in
+their ``*DATE`` line. The ECO's own stages were not rebuilt in this run.
+
+The shift hold miss on ``scan_in[15]`` to ``apb_prdata[13]/SI`` comes from the input delay's reference pin, not
+from the port path, which is the same in r17 and r20 (71 ps from pin to SI). The constraints take the reference
+pin of each port group as the register whose clock arrival is nearest the mean of all registers of that clock. The
+ECO hangs its twelve ``pclk`` registers directly on the branch net of ``clkbuf_1_0__f_pclk`` (fanout 8 to 20), so
+they arrive about 30 ps before the gated leaves, the mean falls, and the chosen pin moves from
+``apb.scratch[10]/CLK`` (129 ps) to ``apb.held_wdata[2]/CLK`` (100 ps). The launch of every chain-15 input then
+comes 29 ps earlier, and the slack falls from +26.4 to -14.3 ps. The edit's leaf check timed the path with the
+constraints as written at placement, before the port edge was moved by its own new registers, so it missed it. The
+fix to try next is to put the new ``pclk`` registers behind a leaf buffer whose arrival matches the gated leaves,
+which restores the mean, rather than to add delay on the scan input.
+
+The corner-spacing markers were checked against the nets of the two final databases: 298 of the 313 markers of r20
+involve a net that the ECO rerouted, and the remaining 15 were counted from names that the DEF escapes, so every
+marker sits on the ECO's own routing against a wire that was held as a special wire. A plain ``detailed_route`` on
+r20's final database at ten threads, with every net an ordinary routed net, then ran in the router's incremental
+mode: its first pass took 15 minutes and found 1,311 markers, the second repaired none, and the third stopped with
+DRT-1231 (a pin without an access point). That attempt is the second of the three; the held-net ring of the last
+session was the first and was not carried to a result.
