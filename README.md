@@ -107,8 +107,10 @@ routing, drc, slack and electrical failing, each listed in signoff/pending with 
 1.0 wires (routing and DRC), one hold miss in shift on a register whose clock leaf took new registers, and fourteen
 APB ports whose new loads sit ahead of the port buffers. Run r20, at commit d063097, mends the port buffers; the
 hold miss (-14.3 ps) and the corner spacing stay, the latter needing a change to how the ECO routes
-(runs/eco-r19.rst). The clean `make signoff` that rebuilds release 1.0 and
-then the ECO, and the `--release` and `--record` runs of both configurations, have not been run.
+(runs/eco-r19.rst). The hold miss comes from the input reference pin, which the twelve new `pclk` registers on
+the branch net move 29 ps earlier. Release 1.0 has been rebuilt from a clean clone of commit da5b8d8 with every stage
+database identical to r17's, and GDS and SPEF equal but for their dates. The clean `make signoff` that rebuilds
+release 1.0 and then the ECO, and the `--release` and `--record` runs of both configurations, have not been run.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
