@@ -1021,15 +1021,20 @@ those on ``pclk`` join chain 15. The map registers hang on the leaf net that clo
 ``pclk`` registers on the leaf net of the ``bist_done`` register. The outline, pins, power grid and keep-out do not
 change.
 
-On the routed database of release 1.0 the detailed router takes as long as a full route, about 25 minutes a pass, so
-the ECO holds the wires of release 1.0 instead. Before routing, every routed net is made a special net whose wires are fixed boxes, and the router
-routes only the nets without wires: the new nets, the nets that gained or lost a pin, and the nets with wires on M1 to
-M3 within 0.3 um of a new cell, so that the new cells' pins can be reached. The held wires are then put back on their
-nets, with their guides. A held net that the router still runs into loses its wire and is routed, within its own
-guides, in a further round, up to five. Before routing, a delay cell is put ahead of each register pin fed by a new
-cell, or of a new register, whose hold slack at placement is under 10 ps, and ahead of each other register on the two
-clock leaves that take new registers whose hold slack is under 2 ps, since those leaves load later. The rest of the
-block keeps release 1.0's hold, and no general repair is run. The final stage is release 1.0's. Setup and hold are closed again in every
+Before routing, a delay cell is put ahead of each register pin fed by a new cell, or of a new register, whose hold
+slack at placement is under 10 ps, and ahead of each other register on the two clock leaves that take new registers
+whose hold slack is under 2 ps, since those leaves load later. The twelve new ``pclk`` registers hang on an early
+branch of the ``pclk`` tree, so they pull the mean ``pclk`` arrival down, and the reference pin of the ``pclk`` port
+budgets moves to an earlier register (about 30 ps). Every ``pclk`` register with a port in its fan-in therefore gets
+a delay cell too while its hold slack is under 5 ps. The rest of the block keeps release 1.0's hold, and no general
+repair is run.
+
+The detailed router then runs on the whole edited database, with release 1.0's wires as ordinary routed nets. Its
+first three passes route only the nets without wires (the new nets and the nets that gained or lost a pin), and the
+later passes rewire any net that a violation names, release 1.0's included, so that every rule is checked between
+old and new wires. It stops after pass 16, before the pass that would rip up every net of the block. When the router
+stops on a pin without an access point (DRT-1231), the nets of the pins that it names lose their wires and the
+router runs again, at most three times. The final stage is release 1.0's. Setup and hold are closed again in every
 mode, and the clock tree is measured again on the ECO database. The run record of the ECO gives the chain lengths, the timing, the cells added and the nets
 rerouted and cells resized.
 

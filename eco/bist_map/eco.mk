@@ -28,16 +28,19 @@ export BIST_MAP_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).synth.v
 export BIST_MAP_FLOPS = 21
 # um that legalization may move a new cell from its target
 export BIST_MAP_MAX_DISPLACEMENT = 100 100
-# nm around a new cell within which release 1.0's wires on M1 to M3 are rerouted in the first round, so that its pins
-# can be reached
-export BIST_MAP_FREE_MARGIN = 300
-# rounds of detailed routing, each after freeing the held nets that blocked the last
-export BIST_MAP_ROUTE_ROUNDS = 5
+# the router's passes: the first three route only the nets without wires, the rest rewire every net that a marker
+# names; pass 17 would rip up every net of the block, so the router stops before it
+export BIST_MAP_ROUTE_ITERATIONS = 16
+# runs of the router, each after unrouting the nets whose pins it found without an access point (DRT-1231)
+export BIST_MAP_ROUTE_ATTEMPTS = 3
 # ps of hold sought at placement on the nets that the ECO touches; run r18 missed by 15.7 ps on a new chain hop
 export BIST_MAP_HOLD_MARGIN = 10.0
 # ps of hold sought on the other registers of the two clock leaves that take the new registers; run r19 missed by
 # 14.6 ps at SS in shift on one of them
 export BIST_MAP_LEAF_HOLD_MARGIN = 2.0
+# ps of hold sought on every pclk register with a port in its fan-in, whose input budgets the new registers move, as
+# release 1.0 keeps on its routed wires
+export BIST_MAP_PCLK_HOLD_MARGIN = 5.0
 export BIST_MAP_HOLD_CELL = HB1xp67_ASAP7_75t_R
 # nets of up to this many pins that touch a new cell may be buffered; larger ones are release 1.0's trees and ports
 export BIST_MAP_REPAIR_FANOUT = 8
@@ -51,27 +54,24 @@ $(BUILD)/edit/$(DESIGN_NAME).odb: $(BUILD)/edit/inputs.sha | $(SLOW_LIBS) $(FAST
 	$(call run_openroad,eco/$(ECO)/eco.tcl,edit)
 	@cat $(@D)/edit.txt
 
-# detailed routing: the router sees release 1.0's wires as fixed special wires and routes only the nets without wires,
-# and a held net that blocks it loses its wire and is routed in the next round
+# detailed routing of the edited database, with release 1.0's wires as ordinary routed nets, so that the router
+# checks every rule between them and the new wires and may rewire either
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/edit/$(DESIGN_NAME).odb
-	$(call stamp,BIST_MAP,eco/$(ECO)/route.tcl eco/$(ECO)/hold.py $(BUILD)/edit/$(DESIGN_NAME).odb)
+	$(call stamp,BIST_MAP,eco/$(ECO)/route.tcl $(BUILD)/edit/$(DESIGN_NAME).odb)
 
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 	cp $(BUILD)/edit/$(DESIGN_NAME).odb $(@D)/start.odb
-	: > $(@D)/blocking.txt
-	for round in $$(seq $(BIST_MAP_ROUTE_ROUNDS)); do \
-	  margin=$$([ $$round = 1 ] && echo $(BIST_MAP_FREE_MARGIN) || echo -1); \
-	  openroad -python -exit eco/$(ECO)/hold.py hold $(@D)/start.odb $(@D)/held.odb $(@D)/held.txt $(ECO_START) \
-	    $$margin $(@D)/blocking.txt > $(@D)/hold_$$round.log 2>&1 || { tail -20 $(@D)/hold_$$round.log; exit 1; }; \
-	  openroad -exit -no_init -threads $(THREADS) eco/$(ECO)/route.tcl > $(@D)/route_$$round.log 2>&1 || \
-	    { tail -20 $(@D)/route_$$round.log; exit 1; }; \
-	  openroad -python -exit eco/$(ECO)/hold.py release $(@D)/routed.odb $(@D)/released.odb $(@D)/held.txt \
-	    $(@D)/drc.rpt $(@D)/blocking.txt > $(@D)/release_$$round.log 2>&1 || { tail -20 $(@D)/release_$$round.log; exit 1; }; \
-	  tail -q -n 2 $(@D)/hold_$$round.log $(@D)/release_$$round.log; \
-	  if [ ! -s $(@D)/blocking.txt ]; then break; fi; \
-	  cp $(@D)/released.odb $(@D)/start.odb; \
+	: > $(@D)/access.txt
+	for attempt in $$(seq $(BIST_MAP_ROUTE_ATTEMPTS)); do \
+	  if openroad -exit -no_init -threads $(THREADS) eco/$(ECO)/route.tcl > $(@D)/route_$$attempt.log 2>&1; then \
+	    break; \
+	  fi; \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(@D)/route_$$attempt.log >> $(@D)/access.txt; \
+	  if ! grep -q DRT-1231 $(@D)/route_$$attempt.log || [ $$attempt = $(BIST_MAP_ROUTE_ATTEMPTS) ]; then \
+	    tail -20 $(@D)/route_$$attempt.log; exit 1; \
+	  fi; \
 	done
-	mv $(@D)/released.odb $@
+	mv $(@D)/routed.odb $@
 	@grep -c "violation type:" $(@D)/drc.rpt || true
 
 # release 1.0, when the ECO is built alone

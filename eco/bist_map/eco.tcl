@@ -289,7 +289,7 @@ foreach {register data} [list $first [port_net bist_mode] $second [[$first findI
   }
 }
 
-# clocks: the map registers hang on the engine's gated clock, the status registers on the pclk leaf of bist_done
+# clocks: the map registers hang on the engine's gated clock, the status registers on the pclk branch of bist_done
 set engine_clock [pin_net {apb.bist_engine_failed$_SDFFE_PP0P_} CLK]
 set status_clock [pin_net {bist_done$_SDFF_PP0_} CLK]
 foreach name $new_flops {
@@ -409,6 +409,25 @@ close $channel
 estimate_parasitics -placement
 read_constraints
 free_test_pins
+set references [lmap edge [list $::clk_edge $::pclk_edge] {get_full_name [lindex $edge end]}]
+puts "port budget reference pins: $references"
+
+# pclk arrival at the slow corner: release 1.0's registers against the new ones
+set arrivals {old {} new {}}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set pin [sta::find_pin [$inst getName]/CLK]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "pclk"} continue
+  dict lappend arrivals [expr {[dict exists $frozen [$inst getName]] ? "old" : "new"}] \
+    [get_property $pin arrival_max_rise]
+}
+set clock_means {}
+foreach kind {old new} {
+  set values [dict get $arrivals $kind]
+  lappend clock_means $kind [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+puts "pclk register arrival means: $clock_means"
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 foreach inst $added {
@@ -461,12 +480,38 @@ foreach clock [list $engine_clock $status_clock] {
     }
   }
 }
-set margins {}
-foreach endpoint $leaf_endpoints {
-  dict set margins $endpoint $::env(BIST_MAP_LEAF_HOLD_MARGIN)
+
+# the twelve new pclk registers arrive early and pull the mean pclk arrival down, so the input budgets' reference
+# pin moves earlier and every pclk register with a port in its fan-in loses hold; run r20 missed by 14.3 ps on the
+# chain 15 scan input, which the leaf check does not reach
+set input_names {}
+foreach port [all_inputs] {
+  dict set input_names [get_full_name $port] 1
 }
-foreach endpoint $endpoints {
-  dict set margins $endpoint $::env(BIST_MAP_HOLD_MARGIN)
+set pclk_endpoints {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set clocks [get_property [sta::find_pin [$inst getName]/CLK] clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "pclk"} continue
+  foreach pin {D SI} {
+    if {[$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} continue
+    set endpoint "[$inst getName]/$pin"
+    foreach start [get_fanin -to [get_pins $endpoint] -startpoints_only -flat] {
+      if {[dict exists $input_names [get_full_name $start]]} {
+        lappend pclk_endpoints $endpoint
+        break
+      }
+    }
+  }
+}
+set margins {}
+foreach {group margin} [list $pclk_endpoints $::env(BIST_MAP_PCLK_HOLD_MARGIN) \
+    $leaf_endpoints $::env(BIST_MAP_LEAF_HOLD_MARGIN) $endpoints $::env(BIST_MAP_HOLD_MARGIN)] {
+  foreach endpoint $group {
+    if {![dict exists $margins $endpoint] || [dict get $margins $endpoint] < $margin} {
+      dict set margins $endpoint $margin
+    }
+  }
 }
 set delayed 0
 dict for {endpoint margin} $margins {
@@ -513,6 +558,8 @@ foreach inst [$block getInsts] {
 }
 puts $channel "cells_added $count"
 puts $channel "nets_unrouted $rerouted"
+puts $channel "reference_pins $references"
+puts $channel "pclk_arrival_means $clock_means"
 foreach line $stitched {
   puts $channel "stitched $line"
 }
