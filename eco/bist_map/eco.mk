@@ -28,9 +28,6 @@ export BIST_MAP_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).synth.v
 export BIST_MAP_FLOPS = 21
 # um that legalization may move a new cell from its target
 export BIST_MAP_MAX_DISPLACEMENT = 100 100
-# the router's passes: the first three route only the nets without wires, the rest rewire every net that a marker
-# names; pass 17 would rip up every net of the block, so the router stops before it
-export BIST_MAP_ROUTE_ITERATIONS = 16
 # runs of the router, each after unrouting the nets whose pins it found without an access point (DRT-1231)
 export BIST_MAP_ROUTE_ATTEMPTS = 3
 # ps of hold sought at placement on the nets that the ECO touches; run r18 missed by 15.7 ps on a new chain hop
