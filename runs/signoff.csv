@@ -16,3 +16,20 @@ pmh,setup_slack_ns,0.013087
 pmh,synth_cells,43465
 pmh,timed_endpoints,74263
 pmh,wire_length_um,379898
+pmh_bist_map,bench_hit_stream_cycles,224
+pmh_bist_map,bench_hit_stream_lookups,224
+pmh_bist_map,bench_pb_hit_latency_max,4
+pmh_bist_map,cell_area_um2,7222.61
+pmh_bist_map,core_area_um2,21957.6
+pmh_bist_map,die_area_um2,22605
+pmh_bist_map,excepted_endpoints,9956
+pmh_bist_map,exceptions,7
+pmh_bist_map,hit_stream_cycles_per_lookup,1
+pmh_bist_map,hold_slack_ns,0.002264
+pmh_bist_map,max_delays_ns,1.111
+pmh_bist_map,period_ns,1.111
+pmh_bist_map,power_mw,48.2868
+pmh_bist_map,setup_slack_ns,0.012751
+pmh_bist_map,synth_cells,43600
+pmh_bist_map,timed_endpoints,74434
+pmh_bist_map,wire_length_um,382136
