@@ -506,7 +506,7 @@ signed off with SIGNOFF PASS, also under ``--release``. The figures that the vie
 stand in the README's table of targets with the run that made them. The SRAM views are the kit's typical-only fake
 memories, so every macro timing and power figure is an *estimate*.
 
-Release 1.1 is not signed off, and its views are not handed off. Run r19, the ECO on run r17's database, passes the
-function, equivalence, crossing and [frozen] checks and every one of the project's own checks, and fails on
-corner-to-corner spacing beside the rerouted nets, one hold miss in shift and fourteen ports whose new loads sit ahead
-of the port buffers. The run record of the ECO gives the figures, and signoff/pending lists the misses.
+Release 1.1 hands off the views of run r21, made by ``make ECO=bist_map views`` from the ECO database on the
+release 1.0 database rebuilt in the same run, and signed off with SIGNOFF PASS, also under ``--release``. Its views
+replace release 1.0's in full: the outline, pins and pin order are unchanged, and the timing models, parasitics and
+netlist are those of the ECO database.

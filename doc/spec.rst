@@ -1032,9 +1032,9 @@ repair is run.
 The detailed router then runs on the whole edited database, with release 1.0's wires as ordinary routed nets. Its
 first two passes route only the nets without wires (the new nets and the nets that gained or lost a pin), and the
 later passes rewire any net that a violation names, release 1.0's included, so that every rule is checked between
-old and new wires. The passes are the router's own, less those whose workers are offset by five gcells: on this
-database the router's third pass, which is one of them, stopped in three runs with DRT-1231 (a pin without an access
-point) on nets that the ECO had not touched. If a pass still stops so, the nets of the pins that it names lose their
+old and new wires. The passes are the router's own, less those whose workers are offset by five gcells: the router's
+third pass, which is one of them, stopped with DRT-1231 (a pin without an access point) twice on this edit and once
+on run r20's database, each time on a net that the ECO had not touched. If a pass still stops so, the nets of the pins that it names lose their
 wires and the router runs again, at most three times. The final stage is release 1.0's. Setup and hold are closed again in every
 mode, and the clock tree is measured again on the ECO database. The run record of the ECO gives the chain lengths, the timing, the cells added and the nets
 rerouted and cells resized.

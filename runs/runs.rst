@@ -361,3 +361,14 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 48,170
      - 7,222
      - eco-r19
+   * - r21
+     - release 1.0 rebuilt (figures equal r17's), then the ECO at 996b515: hold on port-fed pclk registers, routing
+       of the whole database; SIGNOFF PASS on both, also under --release, own checks pass
+     - +12.8
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 48,169
+     - 7,223
+     - eco-r21

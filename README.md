@@ -9,20 +9,21 @@ walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 
 
 ![placement of the final database of run r17](runs/final.png)
 
-The design is **signed off** at release 1.0, run r17. Release 1.1 adds a fail bit for each macro to BIST_STATUS and
-fixes the `bist_mode` synchronizer's reset (review finding R27), as a functional ECO on the release 1.0 database; its
-state is given under Release 1.1. Run r17 is one `make signoff` at ten threads (the default) from a clean checkout of
-commit 790abb3 with an empty build folder, followed on the same build by `signoff run signoff/pmh.toml --release` and
-by a run with `--record`, which writes runs/signoff.csv. Sign-off gives **SIGNOFF PASS** in the `make signoff` run
-and under `--release`, 30 checks passed each, and every one of the project's own checks passes
-(runs/release-r17.rst). The table gives sign-off's figures for r17 unless it names another source.
+The design is **signed off** at release 1.0 (run r17) and at release 1.1 (run r21). Release 1.1 adds a fail bit for
+each macro to BIST_STATUS and fixes the `bist_mode` synchronizer's reset (review finding R27), as a functional ECO on
+the release 1.0 database; its figures are given under Release 1.1. Run r17 is one `make signoff` at ten threads (the
+default) from a clean checkout of commit 790abb3 with an empty build folder, followed on the same build by `signoff
+run signoff/pmh.toml --release` and by a run with `--record`, which writes runs/signoff.csv. Sign-off gives
+**SIGNOFF PASS** in the `make signoff` run and under `--release`, 30 checks passed each, and every one of the
+project's own checks passes (runs/release-r17.rst). The table gives sign-off's figures for r17 unless it names
+another source.
 
 ## Releases
 
 | release | commit | run | what changed | state |
 |---|---|---|---|---|
 | 1.0 | 790abb3 (built), 83cdde5 (records) | r17 | the block | signed off |
-| 1.1 | d063097 (built), runs/eco-r19.rst (records) | r20 (r19 at 160a620) | a fail bit for each macro in BIST_STATUS, ID 0x504D4802, the `bist_mode` synchronizer without reset (R27); an ECO on the 1.0 database | not signed off: see Release 1.1 |
+| 1.1 | 996b515 (built), e2cd672 (pending rows removed) | r21 | a fail bit for each macro in BIST_STATUS, ID 0x504D4802, the `bist_mode` synchronizer without reset (R27); an ECO on the 1.0 database | signed off |
 
 ## Release 1.0 targets
 
@@ -102,33 +103,32 @@ section Release 1.1 describes. The RTL and testbench changes are patches in `eco
 copy, and `make ECO=bist_map final` runs the ECO stage on `build/pmh/final/pmh_top.odb`, with its own sign-off
 configuration, `signoff/pmh_bist_map.toml`. `make signoff` runs it after release 1.0.
 
-Release 1.1 is **not signed off**. Run r19, the ECO on run r17's database at commit 160a620, gives SIGNOFF FAIL with
-routing, drc, slack and electrical failing, each listed in signoff/pending with the record check: corner-to-corner spacing where rerouted nets meet held release
-1.0 wires (routing and DRC), one hold miss in shift on a register whose clock leaf took new registers, and fourteen
-APB ports whose new loads sit ahead of the port buffers. Run r20, at commit d063097, mends the port buffers; the
-hold miss (-14.3 ps) and the corner spacing stay, the latter needing a change to how the ECO routes
-(runs/eco-r19.rst). The hold miss comes from the input reference pin, which the twelve new `pclk` registers on
-the branch net move 29 ps earlier. Release 1.0 has been rebuilt from a clean clone of commit da5b8d8 with every stage
-database identical to r17's, and GDS and SPEF equal but for their dates. The clean `make signoff` that rebuilds
-release 1.0 and then the ECO, and the `--release` and `--record` runs of both configurations, have not been run.
+Run r21 (runs/eco-r21.rst) rebuilt release 1.0 from an empty build folder at ten threads, with every figure of
+stages and sign-off equal to r17's and runs/signoff.csv unchanged by its `--record` run, then built the ECO at commit
+996b515. `make signoff` ran as its two parts: release 1.0's (`ECOS=` empty) while the ECO was built, then `make
+ECO=bist_map signoff SIGNOFF_ARGS=--record`, which passed every check but for the four rows of signoff/pending that
+no longer failed. With those rows removed (commit e2cd672), sign-off on the same database gives **SIGNOFF PASS**, and
+so does `--release`. Release 1.0's `--release` run on the rebuilt database also passes. Every own check passes on
+both databases. Release 1.1 delivers the `make ECO=bist_map views` files of r21's ECO database, in place of
+release 1.0's. The earlier runs r18 to r20 and their misses are recorded in runs/eco-r19.rst.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off of the ECO database | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, slack and record open (no recorded row yet), 26 checks pass; r19 also failed electrical | r20 | open |
-| function of the map on the final netlist | every run passes | bench 16 of 16 on the patched RTL, gatesim 24 of 24 on the synthesized and final ECO netlists: a clean run, a stuck-at-0 and a stuck-at-1 in each macro setting exactly its bit, `rst_n` and `presetn` alone during and after a run, `bist_mode` lowered early and just as done rises | r19 | closed |
-| planted faults caught | the bench fails | faults 2 of 2: the swapped map bits (tests/cases/bist_map_swapped_bits.patch) and R19's patch | r19 | closed |
-| equivalence with the patched synthesis, rtl | every point proved | equiv 6 of 6, rtl 7 of 7 | r19 | closed |
-| crossings, the map's qualified crossing included | every crossing listed | crossings 14 of 14 | r19 | closed |
-| [frozen] against release 1.0's final database | ports, pins, pin order, outline, placement unchanged | frozen 5 of 5 | r19 | closed |
-| cells added, removed, moved | at most 160, 0, 0 (set before the first run) | 148, 0, 0; 0 resized and 1,203 nets rerouted, recorded | r19 | closed |
-| setup, every mode and corner | slack >= 0 | +11.8 ps at SS (r17: +13.1) | r19 | closed |
-| hold, every mode and corner | slack >= 0 | -14.6 ps at SS in shift, scan_in[15] to apb_prdata[13]; +1.1 ps at FF in the other modes | r19 | open |
-| routing rules and DRC | no violation | 279 corner-spacing violations; M2.S.6 17, M3.S.6 65 in the sampled windows | r19 | open |
-| port buffers | a buffer at each port | 14 APB ports met new logic directly in r19; electrical passes in r20 | r20 | closed |
-| coverage, mutants of the patched RTL | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.2%; 90%, 90% (27 of 30, 18 of 20) | r19 | closed |
-| placement picture with the ECO cells marked | runs/eco.png | drawn from r19's database | r19 | closed |
-| own checks on the ECO database | each passes | floorplan 8 of 8 (utilization from the 1.0 floorplan), SLVT 0.6%, gated 98.4%, scan shift through 16 chains (longest 560), reset X-check, idle 13.8% and partial 34.1% (*estimate*), IR 1.16% and 1.38% (*estimate*), clock-tree table | r19 | closed |
-| 1.0 database rebuilt unchanged by the 1.1 commit | stamps or cmp | synthesis rebuilt and equal by cmp; later stages not rebuilt | this session | open |
+| sign-off of the ECO database | SIGNOFF PASS | SIGNOFF PASS, also under `--release` | r21 | closed |
+| function of the map on the final netlist | every run passes | bench 16 of 16 on the patched RTL, gatesim 24 of 24 on the synthesized and final ECO netlists: a clean run, a stuck-at-0 and a stuck-at-1 in each macro setting exactly its bit, `rst_n` and `presetn` alone during and after a run, `bist_mode` lowered early and just as done rises | r21 | closed |
+| planted faults caught | the bench fails | faults: the swapped map bits (tests/cases/bist_map_swapped_bits.patch) and R19's patch | r21 | closed |
+| equivalence with the patched synthesis, rtl | every point proved | equiv 6 of 6, rtl 7 of 7 | r21 | closed |
+| crossings, the map's qualified crossing included | every crossing listed | crossings 14 of 14 | r21 | closed |
+| [frozen] against release 1.0's final database | ports, pins, pin order, outline, placement unchanged | frozen 5 of 5 | r21 | closed |
+| cells added, removed, moved | at most 160, 0, 0 (set before the first run) | 149, 0, 0; 0 resized and 965 nets rerouted, recorded | r21 | closed |
+| setup, every mode and corner | slack >= 0 | +12.8 ps at SS (r17: +13.1) | r21 | closed |
+| hold, every mode and corner | slack >= 0 | +2.3 ps at FF, +5.7 ps at SS in shift (r17: +2.8, +5.6) | r21 | closed |
+| routing rules and DRC | no violation | routing 7 of 7 and DRC pass; no router violation | r21 | closed |
+| port buffers, slew, capacitance | a buffer at each port, Liberty's limits | electrical 25 of 25 | r21 | closed |
+| coverage, mutants of the patched RTL | 90% lines and branches; 85% and 70% of mutants | coverage 3 of 3, mutants 2 of 2 | r21 | closed |
+| placement picture with the ECO cells marked | runs/eco.png | drawn from r21's database | r21 | closed |
+| own checks on the ECO database | each passes | floorplan 8 of 8 (utilization from the 1.0 floorplan), 48,169 cells, SLVT 0.6%, gated 98.4%, scan shift through 16 chains (chain 1 560, chain 2 554, chain 15 101), reset X-check, idle 13.8% and partial 34.1% (*estimate*), IR 1.16% and 1.38% (*estimate*), clock-tree table | r21 | closed |
+| 1.0 database rebuilt unchanged by the 1.1 commit | stamps or cmp | no input of a 1.0 stage changed; every stage and sign-off figure equals r17's and runs/signoff.csv is unchanged; not compared byte for byte, since r17's build is not on this machine | r21 | closed |
 
 ## Using the repository
 
