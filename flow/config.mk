@@ -77,19 +77,25 @@ export CTS_STRONG_GATE_FANOUT = 6
 export CTS_STRONG_GATE_CELL = ICGx8DC_ASAP7_75t_R
 # clock buffer sizes, smallest first, through which global route steps a driver up for clock-pin slew
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# and gate sizes, which keep the clock-pin load of the ICGx4 (the DC gates take 2.7 times as much)
+export CTS_GATE_SIZES = ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
 # the tree above the gates: a root buffer at the pin, a driver for each floorplan region, and levels of branch and
 # leaf buffers; a sink taps the level that brings its own tree's latency nearest the deepest sink's
-export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+# the root drives about 45 fF of trunk, which a BUFx12f takes with 27 ps and less internal power than a BUFx16f
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 # um from the root within which a sink may hang on the root net itself
 export CTS_ROOT_REACH = 30
 export CTS_REGION_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_REGION_FANOUT = 12
-export CTS_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
+# below a whole gate the branch buffers run at every enabled cycle of walk storm, and a BUFx4 drives their ten
+# leaves or clones with half the internal power of a BUFx8
+export CTS_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BRANCH_FANOUT = 10
 export CTS_BRANCH_DIAMETER = 60
-# above the gates the branch buffers and the leaves of the ungated registers run in idle, so they are smaller
+# above the gates the branch buffers and the leaves of the ungated registers run in idle, so they are small; a leaf
+# of 16 flops within 30 um is about 12 fF, which a BUFx4 drives well inside the leaf slew below
 export CTS_TOP_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
-export CTS_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
+export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_LEAF_FANOUT = 16
 export CTS_LEAF_DIAMETER = 30
 export CTS_LEVELS = 5
@@ -122,9 +128,9 @@ export GRT_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 # percent; r6 had 120 pins up to 18% over the slew limit on extracted wires that passed at global route, and r15 had
 # 7 pins 0.4% over on a net read 1.54 times slower extracted than here (up to 1.56 on other nets), with a 25% margin
 export GRT_SLEW_MARGIN = 40
-# ps at the slow corner on global-route wires for a register clock pin, about 56 ps at TT at r15's worst ratio of
-# 0.70 against sign-off's 60
-export GRT_CLOCK_PIN_SLEW_PS = 80
+# ps at the slow corner on global-route wires for a register clock pin, about 58 ps at TT against sign-off's 60 at
+# the worst ratio seen, 0.74 (a gate clone in run r23 read 82.6 ps here and 61.3 ps at TT)
+export GRT_CLOCK_PIN_SLEW_PS = 78
 export GRT_CAP_MARGIN = 15
 # ps kept at global route for what detailed routing and extraction take back
 export GRT_SETUP_MARGIN = 25.0

@@ -102,11 +102,37 @@ set whole {}
 set clones 0
 set gate_count 0
 set gated_leaves 0
-set gate_buffer [[ord::get_db] findMaster $::env(CTS_GATE_BUFFER)]
 proc centre {sinks} {
   set x [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]]
   set y [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]]
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# a buffer in the middle of a group of sinks, driving them from a net of its own, a small one for a few sinks
+# unless the cell is fixed, as at the root and the regions, whose input wires are long
+set tree_buffers 0
+proc add_buffer {cell prefix parent sinks {fixed 0}} {
+  set block [ord::get_db_block]
+  if {!$fixed && [llength $sinks] <= $::env(CTS_SMALL_FANOUT)} {
+    set cell $::env(CTS_SMALL_BUFFER)
+  }
+  set name ${prefix}_$::tree_buffers
+  incr ::tree_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  lassign [centre $sinks] x y
+  set x [expr {int($x)}]
+  set y [expr {int($y)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
 }
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -183,17 +209,7 @@ foreach inst [$block getInsts] {
 
     if {$child} continue
     foreach local [split_by_location $group $::env(CTS_GATE_FANOUT) [expr {$::env(CTS_GATE_DIAMETER) * $micron}]] {
-      set buffer [odb::dbInst_create $block $gate_buffer gated_leaf_$gated_leaves]
-      set net [odb::dbNet_create $block gated_leaf_clock_$gated_leaves]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $clone_net
-      [$buffer findITerm Y] connect $net
-      foreach sink $local {
-        [lindex $sink 0] disconnect
-        [lindex $sink 0] connect $net
-      }
-      $buffer setLocation {*}[centre $local]
-      $buffer setPlacementStatus PLACED
+      add_buffer $::env(CTS_GATE_BUFFER) gated_leaf $clone_net $local
       incr gated_leaves
     }
   }
@@ -236,34 +252,8 @@ proc register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-# a buffer in the middle of a group of sinks, driving them from a net of its own, a small one for a few sinks
-set tree_buffers 0
-proc add_buffer {cell prefix parent sinks} {
-  set block [ord::get_db_block]
-  if {[llength $sinks] <= $::env(CTS_SMALL_FANOUT) && $cell ne $::env(CTS_ROOT_BUFFER)} {
-    set cell $::env(CTS_SMALL_BUFFER)
-  }
-  set name ${prefix}_$::tree_buffers
-  incr ::tree_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach sink $sinks {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $net
-  }
-  lassign [centre $sinks] x y
-  set x [expr {int($x)}]
-  set y [expr {int($y)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return [list [$buffer findITerm A] $x $y]
-}
-
 # sinks in groups within a fanout and a diameter, a buffer for each group of more than one unless single is set
-proc buffer_groups {cell prefix parent sinks fanout diameter {single 0}} {
+proc buffer_groups {cell prefix parent sinks fanout diameter {single 0} {fixed 0}} {
   set upper {}
   if {![llength $sinks]} {
     return $upper
@@ -272,7 +262,7 @@ proc buffer_groups {cell prefix parent sinks fanout diameter {single 0}} {
     if {[llength $group] == 1 && !$single} {
       lappend upper [lindex $group 0]
     } else {
-      lappend upper [add_buffer $cell $prefix $parent $group]
+      lappend upper [add_buffer $cell $prefix $parent $group $fixed]
     }
   }
   return $upper
@@ -399,7 +389,7 @@ proc build_levels {trunk sinks taps prefix} {
     dict for {name items} $members {
       if {$level == 1} {
         set drivers [buffer_groups $::env(CTS_REGION_BUFFER) ${prefix}_${name} $trunk $items \
-          $::env(CTS_REGION_FANOUT) inf 1]
+          $::env(CTS_REGION_FANOUT) inf 1 1]
         continue
       }
       set registers {}
@@ -465,7 +455,7 @@ set balance {}
 foreach clock {clk pclk} {
   set port_net [[$block findBTerm $clock] getNet]
   set sinks [net_sinks $port_net]
-  set root [add_buffer $::env(CTS_ROOT_BUFFER) ${clock}_root $port_net $sinks]
+  set root [add_buffer $::env(CTS_ROOT_BUFFER) ${clock}_root $port_net $sinks 1]
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set root_inst [[lindex $root 0] getInst]
   $root_inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + $micron}]

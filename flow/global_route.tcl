@@ -34,8 +34,23 @@ tee -variable rerouted [list global_route -end_incremental -allow_congestion -ve
 # a register clock pin over the threshold at the slow corner gets the next larger tree buffer at its driver
 # global-route wires read clock pins as the extracted ones do: in run r15 the worst read 91.0 ps here and 90.8 ps
 # extracted, and 63.8 ps at TT against sign-off's 60, where the next worst read 73.1 ps here and 46.4 ps at TT
+# a gate clone that drives its flops directly steps up among the gate sizes, whatever its threshold voltage
+# (run r23 left an ICGx4 clone at 61.3 ps at TT, since only buffers were stepped)
+proc next_size {master} {
+  regexp {^(.*)_ASAP7_75t_(.*)$} $master -> base flavour
+  foreach sizes [list $::env(CTS_BUFFERS) $::env(CTS_GATE_SIZES)] {
+    set bases [lmap cell $sizes {regsub {_ASAP7_75t_.*$} $cell {}}]
+    set at [lsearch -exact $bases $base]
+    if {$at < 0 || $at == [llength $bases] - 1} continue
+    set larger [lindex $bases [expr {$at + 1}]]_ASAP7_75t_$flavour
+    if {[[ord::get_db] findMaster $larger] eq "NULL"} {
+      set larger [lindex $sizes [expr {$at + 1}]]
+    }
+    return $larger
+  }
+  return ""
+}
 proc upsize_clock_drivers {} {
-  set buffers $::env(CTS_BUFFERS)
   set upsized {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
@@ -43,10 +58,11 @@ proc upsize_clock_drivers {} {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $::env(GRT_CLOCK_PIN_SLEW_PS)} continue
     set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-    set at [lsearch -exact $buffers [[$driver getMaster] getName]]
-    if {[dict exists $upsized [$driver getName]] || $at < 0 || $at == [llength $buffers] - 1} continue
-    replace_cell [sta::find_instance [$driver getName]] [lindex $buffers [expr {$at + 1}]]
-    dict set upsized [$driver getName] [list [lindex $buffers $at] [lindex $buffers [expr {$at + 1}]] $slew]
+    set master [[$driver getMaster] getName]
+    set larger [next_size $master]
+    if {[dict exists $upsized [$driver getName]] || $larger eq ""} continue
+    replace_cell [sta::find_instance [$driver getName]] $larger
+    dict set upsized [$driver getName] [list $master $larger $slew]
   }
   return $upsized
 }
@@ -67,6 +83,10 @@ global_route -start_incremental
 set upsized [upsize_clock_drivers]
 detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
 tee -variable rerouted_clock [list global_route -end_incremental -allow_congestion -verbose]
+
+# a replaced cell leaves its nets marked for estimation, which only the placement estimate clears; with them marked,
+# the hold repair below stopped on EST-0104
+estimate_parasitics -placement
 
 # legalization moves the first round's hold buffers up to 36 um and their nets are routed again, which took the
 # fast corner from +5.0 to -4.0 ps in run r10, and an upsized clock driver moves hold on every register below it,

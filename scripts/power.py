@@ -23,8 +23,9 @@ THREADS = 3
 ROUTED_STAGES = ("route", "eco")
 BOUNDS = Path(os.environ.get("CLOCK_BOUNDS", ROOT / "scripts/clock_bounds.toml"))
 TREE_STAGE = "cts"
-# the idle ratio at the tree stage has read about 2 points below the final figure (runs r10, r12 and r13)
-TREE_STAGE_IDLE_OFFSET = 0.02
+# the idle ratio at the tree stage read about 2 points below the final figure in runs r10, r12 and r13, whose clock
+# nets were estimated without wires; with them, run r23's tree stage read 13.90% against 13.41% final, so no offset
+TREE_STAGE_IDLE_OFFSET = 0.0
 SCOPE = "power_trace/tb/dut"
 ICG_MODEL = """module {name} (input ENA, input SE, input CLK, output GCLK);
   reg enable;

@@ -3,8 +3,13 @@ foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
 set ::env(MODE) func
+
+# both stages that are measured have the tree built; read as ideal, the clock nets got no placement wires, which
+# left the tree stage of run r23 reading idle tree power 0.305 mW against 0.441 mW on the final database
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # views of a database before the final stage
 # a routed one is extracted as the final stage does, an unrouted one gets placement estimates
