@@ -66,7 +66,7 @@ parasitics and the constraints' board driver at each clock pin, without OCV dera
 board driver's input to the clock pins of the registers and macros. The ``clk`` tree also reaches 10 macro clock
 pins (the replay queue's register file has two).
 
-.. list-table:: Clock tree of run r17
+.. list-table:: Clock tree of run r24 (release 1.2)
    :header-rows: 1
    :widths: 9 9 14 20 12 12 24
 
@@ -79,45 +79,49 @@ pins (the replay queue's register file has two).
      - Clock gates by level
    * - ``clk``
      - SS
-     - 8,293
-     - 185.0 and 461.8
-     - 276.8
-     - 1,018
-     - 118 at level 1, 50 at level 2
+     - 8,302
+     - 229.6 and 360.1
+     - 130.5
+     - 506
+     - 120 at level 1, 266 at level 2
    * - ``clk``
      - FF
-     - 8,293
-     - 99.8 and 276.4
-     - 176.6
-     - 1,018
-     - 118 at level 1, 50 at level 2
+     - 8,302
+     - 144.1 and 216.6
+     - 87.0
+     - 506
+     - 120 at level 1, 266 at level 2
    * - ``pclk``
      - SS
-     - 91
-     - 58.1 and 154.2
-     - 96.1
-     - 7
+     - 103
+     - 89.2 and 125.0
+     - 35.8
+     - 9
      - 3 at level 1
    * - ``pclk``
      - FF
-     - 91
-     - 33.5 and 82.8
-     - 49.3
-     - 7
+     - 103
+     - 51.5 and 65.5
+     - 14.0
+     - 9
      - 3 at level 1
 
-The earliest ``clk`` sink is the BIST mismatch flag of a sampling-table way wrapper, and the latest a line
-buffer of the free-PTE selector behind two gate levels. The tree is built from BUFx12, BUFx8, BUFx4 and BUFx2 cells
-with no inverters. Sign-off measures skew only among the port registers (40.3 ps at SS, against 55.6 ps), and setup
-and hold are met with the propagated tree. The tree takes 1.59 mW in walk-storm, 29.6% of the standard-cell power and
-11.1% of the total with the Liberty macro power.
+The tree is built by the flow itself and balanced by the level at which each sink taps it (Hedgehog-PMH
+Specification, section Clock tree). A BUFx12f root at the ``clk`` pin drives one BUFx8 driver for each region of the
+floorplan over trunk wires on M5 to M7. Below them, BUFx4 branch and leaf buffers reach 120 first-level clock gates and
+102 ungated flops. Each whole gate drives its flops through two BUFx4 levels, and the other gates are cloned beside
+their flops (240 clones). No delay buffer sits on a port register's clock. The earliest ``clk`` register is a response
+register of the page-directory cache and the latest an index register of the replay queue, behind the queue's request
+gate. The macro clock pins lie between 265.7 and 351.4 ps at SS. Sign-off measures skew only among the port registers
+and passes it against 55.6 ps, and setup and hold are met with the propagated tree. The tree takes 1.33 mW in
+walk-storm, 26.6% of the standard-cell power and 9.5% of the total with the Liberty macro power, and 0.445 mW in idle.
 
 The timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the latency from the clock pin with
-the board driver left out: 136.0 and 411.9 ps for ``clk`` at SS, 82.4 and 258.8 ps at FF, 46.5 and 140.9 ps for
-``pclk`` at SS and 28.4 and 77.0 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears
-the driver, and fails if they differ. With the constraints' BUFx2 driver the latency is 49 ps longer at SS and
-17.5 ps at FF for ``clk``, the driver's own delay and the slower edge at the first tree buffer together, so the core
-must time the clock pins with its own driver and edge rate.
+the board driver left out: 216.7 and 344.6 ps for ``clk`` at SS, 137.9 and 224.0 ps at FF, 76.2 and 109.2 ps for
+``pclk`` at SS and 45.2 and 58.3 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears
+the driver, and fails if they differ. With the constraints' BUFx2 driver the latency is 12.8 to 15.5 ps longer at SS
+and 6.2 to 7.1 ps at FF for ``clk``, so the core must time the clock pins with its own driver and edge rate. Against
+release 1.1 (136.95 to 412.75 ps at SS) the greatest latency is 68 ps shorter and the spread 148 ps narrower.
 
 Contracts of the surrounding blocks
 -----------------------------------
@@ -224,7 +228,7 @@ turn, a run with a stuck-at-0 and one with a stuck-at-1 planted in that macro's 
 ``bist_fail`` high and exactly that macro's bit set in BIST_STATUS. It also reads BIST_STATUS around ``rst_n`` alone
 and ``presetn`` alone, each during a run and after one, around ``bist_mode`` lowered before ``bist_done``, and around
 ``bist_mode`` lowered just as the engine's done rises. Sign-off runs it on the final netlist from three random starts
-and from all ones. It passed on the final netlist of run r21 (release 1.1).
+and from all ones. It passed on the final netlists of run r21 (release 1.1) and run r24 (release 1.2).
 
 Scan test
 ---------
@@ -233,7 +237,7 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
 ``scan_en`` low at the functional periods. Every flop except the four of the two reset synchronizers is scanned.
 ``scan_in[i]`` feeds chain i and chain i ends at ``scan_out[i]``.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains of run r24 (release 1.2)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -243,17 +247,16 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
      - Shift cycles
    * - 0 to 14
      - ``clk``
-     - 552 or 553
-     - 553 for a load, overlapped with the unload of the previous pattern
+     - 553 or 554
+     - 554 for a load, overlapped with the unload of the previous pattern
    * - 15
      - ``pclk``
-     - 89
-     - Shifts in the same cycles as the ``clk`` chains, its data padded to 553
+     - 101
+     - Shifts in the same cycles as the ``clk`` chains, its data padded to 554
 
-The 16 chains hold 8,380 flops, so a pattern takes 553 shift cycles (5.53 us at 10 ns) and its capture cycles. No
-ATPG pattern set is delivered, and no fault coverage has been computed. The table gives the chains of run r17
-(release 1.0). In the netlist of run r21 (release 1.1) the fail map's registers lengthen chain 1 to 560 flops, chain 2
-to 554 and chain 15 to 101, and the other chains are as in the table, so a pattern there takes 560 shift cycles.
+The 16 chains hold 8,401 flops, so a pattern takes 554 shift cycles (5.54 us at 10 ns) and its capture cycles. No
+ATPG pattern set is delivered, and no fault coverage has been computed. ``scripts/scan_shift.py`` shifted a pattern
+through every chain of run r24's final netlist.
 
 Power
 -----
@@ -264,7 +267,7 @@ testbench runs ``test=walk_storm``, ``test=partial_load`` and ``test=idle``, eac
 cycles once the workload has settled, and it annotates every cell pin. The clock tree column holds the tree buffers
 and clock gates. The registers' own clock-pin power is in the sequential column.
 
-.. list-table:: Power at TT in mW, run r17
+.. list-table:: Power at TT in mW, run r24 (release 1.2)
    :header-rows: 1
    :widths: 16 14 10 10 12 9 10 10 9
 
@@ -279,48 +282,49 @@ and clock gates. The registers' own clock-pin power is in the sequential column.
      - Total
    * - walk-storm
      - 821.6 to 1,932.6
-     - 1.587
-     - 1.755
-     - 2.001
-     - 0.026
-     - 5.369
+     - 1.333
+     - 1.706
+     - 1.939
+     - 0.022
+     - 5.001
      - 9.003
-     - 14.373
+     - 14.004
    * - partial load
      - 821.6 to 1,932.6
-     - 0.767
-     - 0.572
-     - 0.463
-     - 0.029
-     - 1.831
+     - 0.677
+     - 0.555
+     - 0.459
+     - 0.025
+     - 1.717
      - 2.147
-     - 3.978
+     - 3.864
    * - idle
      - 630.5 to 1,741.5
-     - 0.498
-     - 0.137
-     - 0.075
-     - 0.030
-     - 0.739
+     - 0.445
+     - 0.134
+     - 0.082
+     - 0.026
+     - 0.686
      - 1.160
-     - 1.900
+     - 1.846
 
-Idle and partial load take 13.8% and 34.1% of the walk-storm standard-cell power, against the specification's 15% and
+Idle and partial load take 13.7% and 34.3% of the walk-storm standard-cell power, against the specification's 15% and
 40%. The macro figures come from the kit's typical-only fake SRAM views, so they and the totals are *estimates*. For
 the power grid the specification counts each macro at 4 mW when enabled and 0.3 mW when not, which gives 32.3 mW in
 walk-storm (eight macros enabled, stride bank 0 never), 24.9 mW in partial load and 2.7 mW in idle.
 
-Sign-off's power check reads 48.28 mW for walk-storm (4.46 mW of cells and 43.83 mW of macros). It averages over
-the whole ``test=walk_storm`` run of 3,625 ns, reset and ramp included, and adds the specification's 4 mW to each
-macro's Liberty power, whereas the table covers the steady window and gives the Liberty macro power alone.
+Sign-off's power check reads 48.01 mW for walk-storm (4.18 mW of cells and 43.83 mW of macros), of which 1.19 mW is
+the clock network. It averages over the whole ``test=walk_storm`` run of 3,625 ns, reset and ramp included, and adds
+the specification's 4 mW to each macro's Liberty power, whereas the table covers the steady window and gives the
+Liberty macro power alone.
 
 Static IR drop
 --------------
 
-``scripts/ir.py`` (``make ir``) solves the grid with OpenROAD's PDNSim at 1.25 times walk-storm power: 5.37 mW of
-cells and 32.3 mW of macros counted as above, 47.09 mW in all, fed from the bump sites of the 50 um grid that fall on
-the die (11 for VDD and 12 for VSS, on M9). The worst drop is 8.09 mV (1.16%) on VDD, at a power pin of the
-sampling-table way macro ``lookup.sq.ways[1]`` in the southwest, and 9.68 mV (1.38%) on VSS, at a pin of the replay
+``scripts/ir.py`` (``make ir``) solves the grid of run r24 with OpenROAD's PDNSim at 1.25 times walk-storm power:
+5.00 mW of cells and 32.3 mW of macros counted as above, 46.63 mW in all, fed from the bump sites of the 50 um grid
+that fall on the die (11 for VDD and 12 for VSS, on M9). The worst drop is 8.03 mV (1.15%) on VDD, at a power pin of
+the sampling-table way macro ``lookup.sq.ways[1]`` in the southwest, and 9.66 mV (1.38%) on VSS, at a pin of the replay
 queue's register file at the north edge, against the specification's 3% (21 mV). In the standard-cell rows the drop
 stays between about 1 and 5 mV. The map is in runs/ir_map.png, drawn by ``scripts/ir_png.py`` from the 2 um
 bins of the solution, with the bump sites and the macro outlines. Since the macro loads are the specification's
@@ -391,10 +395,11 @@ mode:
 at SS in the functional mode, both without OCV and uncertainty. It reads each clock-to-output table as an STA tool
 does, at the external load plus the output pin's own capacitance, which the model sets to the block's port net. Over
 all 760 inputs every setup arc equals flat timing. Over the 268 timed outputs at the constraints' 5 fF the model is
-slower than flat timing by 9.7 to 15.4 ps, because its base delay already holds the 5 fF that the constraints put
-on each port while the model was written. The table gives the worst bit of each port group in flat timing.
+slower than flat timing by 9.7 to 15.0 ps in run r24, because its base delay already holds the 5 fF that the
+constraints put on each port while the model was written. The table gives the worst bit of each port group in flat
+timing.
 
-.. list-table:: Slow timing model against flat timing of run r17, SS, functional mode
+.. list-table:: Slow timing model against flat timing of run r24, SS, functional mode
    :header-rows: 1
    :widths: 28 18 24 10 10 10
 
@@ -407,55 +412,55 @@ on each port while the model was written. The table gives the worst bit of each 
    * - West, L2 TLB
      - ``l2t_fill_ready``
      - setup to ``clk``, fall
-     - 17.3
-     - 17.3
+     - 197.9
+     - 197.9
      - 0.0
    * - West, L2 TLB
      - ``l2t_req_ready``
      - ``clk`` to output, rise
-     - 553.6
-     - 538.2
-     - +15.4
+     - 564.9
+     - 551.1
+     - +13.8
    * - East, cache and snoop
      - ``cache_req_ready``
      - setup to ``clk``, rise
-     - 110.8
-     - 110.8
+     - 90.8
+     - 90.8
      - 0.0
    * - East, cache and snoop
-     - ``cache_req_wdata[56]``
-     - ``clk`` to output, fall
-     - 620.2
-     - 607.0
-     - +13.2
+     - ``cache_req_addr[44]``
+     - ``clk`` to output, rise
+     - 667.2
+     - 652.7
+     - +14.4
    * - North, load training and stores
      - ``st_wait_valid``
-     - setup to ``clk``, fall
-     - 127.1
-     - 127.1
+     - setup to ``clk``, rise
+     - 118.6
+     - 118.6
      - 0.0
    * - North, load training and stores
-     - ``st_rel_valid``
-     - ``clk`` to output, fall
-     - 606.3
-     - 596.6
-     - +9.8
+     - ``st_rel_id[7]``
+     - ``clk`` to output, rise
+     - 586.1
+     - 573.3
+     - +12.7
    * - South, APB and BIST
-     - ``apb_paddr[2]``
-     - setup to ``pclk``, fall
-     - 422.5
-     - 422.5
+     - ``apb_paddr[3]``
+     - setup to ``pclk``, rise
+     - 455.4
+     - 455.4
      - 0.0
    * - South, APB and BIST
-     - ``apb_prdata[28]``
+     - ``apb_prdata[21]``
      - ``pclk`` to output, rise
-     - 334.0
-     - 320.0
+     - 304.9
+     - 290.9
      - +14.0
 
 The margin shrinks as the load grows, fastest on the long port nets of the store unit's outputs (``st_rel_valid``
-has 10.9 fF of its own), and at 20 fF the worst output is 1.4 ps optimistic. For loads well above 5 fF, or for exact
-figures, the block can be timed from its netlist and SPEF.
+had 10.9 fF of its own in run r17), and at 20 fF the worst output of run r17 was 1.4 ps optimistic. For loads well
+above 5 fF, or for exact figures, the block can be timed from its netlist and SPEF.
 
 The SDC files hold every constraint in its resolved form, one port at a time, so they can be read without the
 project's scripts. Each port budget refers to the clock pin of one register near the mean clock arrival
@@ -477,7 +482,7 @@ hand:
   at their outlines and pins, and every macro timing, power and IR figure is an estimate.
 - LVS. The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and finds no short or
   open, but extracts no device.
-- DRC. The kit's deck runs over a sample of the die's windows (48 of 238 on the release run), and markers of the 16
+- DRC. The kit's deck runs over a sample of the die's windows (48 on run r24), and markers of the 16
   rules that stock blocks also break are not judged.
 - The timing models carry neither OCV nor clock uncertainty, as stated under Hand-off views.
 - Equivalence is proved with ``scan_en`` and ``test_mode`` low. The scan path is checked by ``scripts/scan_shift.py``,
@@ -494,8 +499,7 @@ every macro timing and power figure is an *estimate*.
 Release 1.1 hands off the views of run r21, built at commit 996b515 and signed off with SIGNOFF PASS, also under
 ``--release``. They replace release 1.0's in full. The outline, pins and pin order are unchanged, and the timing
 models, parasitics and netlist are those of run r21's final database. The README's table of targets gives the
-figures that these views rest on. The clock-tree, power, IR and timing-model figures in these notes are run r17's,
-and the run record of r21 gives release 1.1's beside them.
+figures that these views rest on, and runs/release-r24.rst gives them beside release 1.2's.
 
 Release 1.0 reads 0x504D4801 in ID. Its BIST_STATUS holds ``bist_done`` in bit 0 and ``bist_fail`` in bit 1, as on
 the pins, and reads 0 in bits 2 to 10, so it does not name the failing macro. It also has a known fault (review
@@ -504,5 +508,9 @@ at the third and fourth rising ``clk`` edges after the release, for two ``clk`` 
 in reset again. A core that keeps the L2 TLB and store unit idle during the run, as the procedure requires, offers no
 transfer in those cycles.
 
-Release 1.2 rebuilds the block with a new clock tree and the function of release 1.1. It is in progress and not
-signed off, and its views are not handed off.
+Release 1.2 hands off the views of run r24, made by ``make signoff`` from a clean checkout of commit b108001 and
+signed off with SIGNOFF PASS. It rebuilds the block from synthesis with a new clock tree and the function of
+release 1.1, so its netlist, parasitics and timing models replace release 1.1's in full, with the same outline, pins
+and pin order. The clock-tree, scan, power, IR and timing-model figures in these notes are run r24's. One of the
+project's own bounds is missed: the idle clock-tree power (0.445 mW, *estimate*) is over its bound of 85% of
+release 1.1's (0.424 mW), while the idle ratio (13.7%) meets both its bound and the specification's 15%.

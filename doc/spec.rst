@@ -440,18 +440,19 @@ that clocks no port register and that hangs on no other gate is a whole gate, on
 that in idle the clock stops there. Every other gate is cloned beside its flops: a gate behind another gate in clones
 of at most 16 flops within 30 um, which drive their flops directly, and a gate with a port register or a late enable
 in clones of at most 72 flops within 60 um, each driving a BUFx4 beside every local group of at most 24 flops within
-30 um. A whole gate drives BUFx8 branch buffers, each over at most 10 leaf buffers (BUFx4, up to 24 registers within
+30 um. A whole gate drives BUFx4 branch buffers, each over at most 10 leaf buffers (BUFx4, up to 24 registers within
 30 um) and child-gate clones, so that every gated flop sits three cells below its gate. The port-valid gates stay
 leaf gates beside their port registers, since a gate high in a balanced tree takes its clock early and its enable
 would miss.
 
-Above the gates a root buffer (BUFx16f) sits at the ``clk`` pin in the middle of the south edge. It drives one
+Above the gates a root buffer (BUFx12f) sits at the ``clk`` pin in the middle of the south edge. It drives one
 BUFx8 driver for each region of the floorplan, found from the macros: the west strip (left of the PB and SQ column),
 the selector (right of the PDC column's west edge and below it), the east port strip (right of that edge and above),
 the north band (above the stride banks) and the walker region between them. The drivers are fed over trunk wires on
 M5 to M7 with double spacing. Below each driver the region's sinks (whole gates, clones, macro gates and ungated
-registers) hang on up to four further levels of branch buffers (BUFx4) and leaves (BUFx6f, up to 16 registers within
-30 um), grouped by location within the region. A sink is balanced by the level that it taps, not by delay buffers:
+registers) hang on up to four further levels of branch buffers (BUFx4) and leaves (BUFx4, up to 16 registers within
+30 um), grouped by location within the region. A region driver keeps its size however few sinks it has, because its
+input wire is long; any other buffer of three sinks or fewer is a BUFx4. A sink is balanced by the level that it taps, not by delay buffers:
 each sink's own delay below its clock pin is measured on a first tree, the sink is assigned the level whose measured
 arrival brings its registers nearest the latest of the sinks that can tap no nearer the root, and for three rounds a
 sink more than 30 ps from that target moves one level. The deepest sinks, within 30 ps of the deepest own delay, may
@@ -459,12 +460,13 @@ hang on the root net itself. ``pclk`` has its own root and tree under the same r
 
 Clock wires are estimated on M5 at the tree stage, and only after the constraints are read: a clock net estimated
 before them keeps no wire parasitics. The leaves run on M2 and M3, and a leaf whose slowest register clock pin
-reads over 70 ps at SS on placement wires (about 49 ps at TT) is split in two. At global route a register tree
-driver over 80 ps at SS is upsized, and the last hold repair comes after that, so that no clock cell changes after
-it. Macro clock pins sit on the balanced tree with no deliberate skew: the PB read path needs none (section Timing
+reads over 70 ps at SS on placement wires (about 49 ps at TT) is split in two. At global route the driver of a
+register clock pin over 78 ps at SS is stepped up one size, a buffer from BUFx4 to BUFx8 or BUFx12 and a gate clone
+from ICGx4 to ICGx5 (the same clock-pin load), and the last hold repair comes after that, so that no clock cell
+changes after it. Global-route wires read TT slew at about 0.74 of this figure. Macro clock pins sit on the balanced tree with no deliberate skew: the PB read path needs none (section Timing
 budgets).
 
-.. list-table:: Insertion delay of the deepest path at SS, tree stage (run t9, placement wires, no OCV)
+.. list-table:: Insertion delay of the deepest path at SS, final database of run r24 (extracted wires, no OCV)
    :header-rows: 1
    :widths: 50 15 35
 
@@ -472,32 +474,36 @@ budgets).
      - ps
      - Arrival (ps)
    * - Board driver (BUFx2) and pin wire to the root
-     - 10
-     - 10
-   * - Root buffer BUFx16f
-     - 28
-     - 38
-   * - Trunk to the east driver, about 100 um of M5 to M7
+     - 9
+     - 9
+   * - Root buffer BUFx12f
+     - 25
+     - 34
+   * - Trunk to the walker region's driver on M5 to M7
      - 49
-     - 87
+     - 83
    * - Region driver BUFx8
-     - 63
-     - 150
-   * - Selector leaf gate ICGx8DC with its wire
-     - 53
-     - 203
-   * - Branch buffer BUFx8 over ten line-gate clones
-     - 59
-     - 262
-   * - Line-gate clone ICGx4 driving 16 flops
-     - 55
-     - 317
+     - 65
+     - 148
+   * - Branch buffer BUFx4 over first-level gates, with its input wire
+     - 77
+     - 225
+   * - Replay request gate ICGx4 (a whole gate), with its input wire
+     - 49
+     - 274
+   * - Gate branch buffer BUFx4
+     - 28
+     - 302
+   * - Gate leaf buffer BUFx4 over its flops, with the wires to them
+     - 58
+     - 360
 
-The latest register of that stage sat at 369 ps, behind a response-register clone on the east driver's third
-branch level, and the earliest at 257 ps. The bound for the release is 380 ps for the latest register and 150 ps for
-the spread. Port budgets count from the mean arrival of every register of the clock (section Timing budgets), and
-the port registers must lie within 55.6 ps of it: at the tree stage the farthest lay 52.7 ps from it at SS with OCV.
-No delay buffer sits on a port register's clock.
+The latest register is an index register of the replay queue at 360 ps, and the earliest a response register of
+the page-directory cache at 230 ps, so the spread is 130 ps. At the tree stage, on placement wires, the same tree
+read 382 ps and 124 ps. The bound for the release is 380 ps for the latest register and 150 ps for the spread. Port
+budgets count from the mean arrival of every register of the clock (section Timing budgets), and the port registers
+must lie within 55.6 ps of it: at the tree stage the farthest lay 50.3 ps from it at SS with OCV, and sign-off passes
+it on the final database. No delay buffer sits on a port register's clock.
 
 Scan
 ~~~~

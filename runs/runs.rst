@@ -394,3 +394,14 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 46,848
      - 7,026
      - route-r23
+   * - r24
+     - release 1.2's release run (trial tF), clean checkout of b108001, ten threads; SIGNOFF PASS; own checks pass
+       but the idle clock-tree power bound (0.445 against 0.424 mW)
+     - +16.9
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 47,448
+     - 7,089
+     - release-r24

@@ -174,3 +174,135 @@ Trial t9 is the tree that is routed. Against release 1.0's tree at the same stag
 power and 82% of the idle tree power, and its latest register is 126 ps earlier. Its setup after the stage's repair
 is +3.7 ps and hold +3.3 ps, and the greatest distance of a port register from the mean arrival is 52.7 ps at SS
 with OCV before repair, against sign-off's 55.6 ps.
+
+Tree power with the clock wires
+-------------------------------
+
+Run r23 routed t9 and read its tree at 1.366 mW walk-storm and 0.441 mW idle, against 0.987 and 0.305 mW at the tree
+stage. The cause was the same as for latency: scripts/power.tcl read the constraints with the clocks ideal before it
+estimated the tree stage's wires, so every clock net went into the power analysis with its pins alone. Summed over the
+nets above the gates, r23's final database has 244 fF of pins and 303 fF of wire, and the tree stage's estimate of
+the same nets, once read with the tree built, 244 and 357 fF. The script now reads the constraints with the tree
+built and the clock wires on M5 (commit 2dee351). On r23's own tree-stage database it then reads::
+
+    tree trial: buffers 506, gates 386, insertion 369.4 ps, skew 124.1 ps; walk-storm tree 1.381 mW, idle tree
+    0.464 mW, idle ratio 13.90% + 2.0 = 15.90%; hold FF 3.5 ps, shift hold SS 24.0 ps, leaf slew SS 74.4 ps TT 48.2 ps
+
+that is 1.1% above the final walk-storm figure, 5.2% above the final idle figure and 0.5 points above the final idle
+ratio. The 2-point offset of runs r10, r12 and r13 came from the missing wires, so from here on no offset is added, and
+the columns of the table above understate tree power by the clock wires' share.
+
+The idle tree is set by what runs above the gates: 120 first-level gates, each with 2.2 fF on its clock pin, 102 ungated
+flops, and the wire to reach them. The trials below start from r23's stitched database, as t3 to t9 did, and keep
+t9's gate structure (386 gates, 240 clones). Trials tA to tC ran before the global-route fix below, so their global
+route stopped; from tD on, global route ran to the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 9 9 9 9 9 10
+
+   * - Trial
+     - Change from t9
+     - Insertion (ps)
+     - Skew (ps)
+     - Walk-storm tree (mW)
+     - Idle tree (mW)
+     - Idle ratio
+     - Hold FF (ps)
+     - Global route setup / hold (ps)
+   * - t9
+     - run r23's tree, read again
+     - 369.4
+     - 124.1
+     - 1.381
+     - 0.464
+     - 13.90%
+     - +3.5
+     - -12.5 / +5.1 (r23)
+   * - tC
+     - BUFx4 leaves above the gates
+     - 372.8
+     - 125.3
+     - 1.375
+     - 0.458
+     - 13.87%
+     - -9.2
+     - stopped
+   * - tA
+     - and BUFx4 branches below the whole gates
+     - 394.2
+     - 152.5
+     - 1.327
+     - 0.440
+     - 13.63%
+     - -9.1
+     - stopped
+   * - tB
+     - and a BUFx12f root
+     - 393.8
+     - 144.8
+     - 1.319
+     - 0.433
+     - 13.37%
+     - +3.2
+     - stopped
+   * - tD
+     - as tB, but BUFx8 branches where a branch drives a gate
+     - 395.6
+     - 149.4
+     - 1.344
+     - 0.436
+     - 13.45%
+     - -33.4
+     - -3.8 / +4.6
+   * - tE
+     - as tD with the BUFx16f root
+     - 415.7
+     - 159.4
+     - 1.349
+     - 0.442
+     - 13.63%
+     - -0.9
+     - +5.8 / +4.2
+   * - tF
+     - as tB, with region drivers never the small cell (chosen)
+     - 381.7
+     - 123.9
+     - 1.355
+     - 0.468
+     - 14.13%
+     - -9.1
+     - +15.3 / +5.0
+   * - tG
+     - as tD, with region drivers never the small cell
+     - 385.7
+     - 139.1
+     - 1.350
+     - 0.442
+     - 13.56%
+     - -8.8
+     - -20.2 / +5.1
+
+Against the bounds, the tree stage reads insertion about 5% high, skew about 4% low and idle tree power about 5% high
+(t9 against r23). Smaller cells below the whole gates cut walk-storm power by 30 to 50 uW, but make each gate's own
+tree slower, and a slower gated tree moves the ungated sinks down the trunk, where they run in idle. tB's deepest
+sink hung below the selector's region driver, which the rule for small groups had made a BUFx4 (65 ps on its own), so
+tB read 394 ps of insertion and 145 ps of skew. With the region drivers kept at their size, tF has t9's skew and
+12 ps more insertion, and gives back the idle power that tB had saved. The hold at FF after the tree stage's repair is read before global route, which
+now repairs it: tD to tG reached +4.2 to +5.1 ps there. The tree-stage repair inserted 31 to 54 hold cells in these
+trials against 1,615 in t9, and stopped with RSZ-0064 on scan-in paths that global route then repaired.
+
+Global route now steps a gate clone up (ICGx4 to ICGx5, the same clock-pin load) as it steps buffers, at 78 ps at
+the slow corner, since r23's five slow pins hung on an ICGx4 clone that its ladder did not hold. Each trial stepped up
+that clone (walk.walkers[6].walker.position_gate.gate, 81.2 to 82.5 ps), and the hold repair after it stopped on
+EST-0104 (inconsistent parasitics state) in tA to tC: a replaced cell leaves its nets marked for estimation, which only
+the placement estimate clears. It now follows the round, and tD to tG ran to the end.
+
+Trial tF is routed in the release run. It was chosen for timing and skew: tG and tD meet the idle estimate at the
+tree stage by a few percent but read skew within 4% of its bound and, tG, setup at -20.2 ps at global route. tF is
+expected to miss the idle tree bound (0.468 mW at the tree stage, about 0.445 mW final, against 0.424 mW), which
+t9 (0.441 mW routed), tC, tE and tF miss as well, and to meet the walk-storm tree bound by about 1%.
+
+Routed in run r24 (runs/release-r24.rst), tF read insertion 360.1 ps and skew 130.5 ps, 1.333 mW walk-storm and
+0.445 mW idle, and an idle ratio of 13.72%: the tree stage had read insertion 6% high, skew 5% low, walk-storm power
+1.6% high and idle power 5.2% high, as for t9.
