@@ -509,7 +509,7 @@ in reset again. A core that keeps the L2 TLB and store unit idle during the run,
 transfer in those cycles.
 
 Release 1.2 hands off the views of run r24, made by ``make signoff`` from a clean checkout of commit b108001 and
-signed off with SIGNOFF PASS. It rebuilds the block from synthesis with a new clock tree and the function of
+given SIGNOFF PASS, also under ``--release``. It rebuilds the block from synthesis with a new clock tree and the function of
 release 1.1, so its netlist, parasitics and timing models replace release 1.1's in full, with the same outline, pins
 and pin order. The clock-tree, scan, power, IR and timing-model figures in these notes are run r24's. One of the
 project's own bounds is missed: the idle clock-tree power (0.445 mW, *estimate*) is over its bound of 85% of

@@ -10,7 +10,7 @@ walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 
 ![placement of the final database of run r24](runs/final.png)
 
 Release 1.2 gives **SIGNOFF PASS** at run r24, one `make signoff` at ten threads from a clean checkout of commit
-b108001 (runs/release-r24.rst), and meets every target of the specification. It rebuilds the block from synthesis with a clock tree designed for
+b108001 (runs/release-r24.rst), also under `--release`, and meets every target of the specification. It rebuilds the block from synthesis with a clock tree designed for
 latency and power, and its function is that of release 1.1. Against release 1.1 the greatest `clk` insertion at SS
 falls from 463 to 360 ps, the register skew from 277 to 130 ps, the timing model's latency arcs from 137..413 to
 217..345 ps, and sign-off's walk-storm clock power from 1.420 to 1.189 mW (83.7%), with no delay buffer left on a
@@ -70,7 +70,7 @@ skew or setup instead, because the 120 first-level gates and the trunk that reac
 |---|---|---|---|---|
 | 1.0 | the block, ID 0x504D4801, one BIST result for the nine macros | 83cdde5 (flow inputs of 790abb3) | `make signoff` at 83cdde5 | run r17 |
 | 1.1 | release 1.0 with a fail bit for each macro in BIST_STATUS, ID 0x504D4802, and the `bist_mode` synchronizer without reset (review finding R27) | 88de56a (built at 996b515) | `make signoff` at 88de56a, which at that commit also builds the ECO | run r21 |
-| 1.2 | release 1.1's function with a new clock tree, balanced by tap point | b108001 (flow inputs of 2dee351; records on the main line) | `make signoff` at b108001 | run r24 gives SIGNOFF PASS; the power script fails on the idle clock-tree bound |
+| 1.2 | release 1.1's function with a new clock tree, balanced by tap point | b108001 (flow inputs of 2dee351; records on the main line) | `make signoff` at b108001 | run r24 gives SIGNOFF PASS, also under `--release`; the power script fails on the idle clock-tree bound |
 
 Release 1.1 was made as a functional ECO on the routed database of release 1.0 (runs/eco-r19.rst and
 runs/eco-r21.rst). Release 1.2 folds release 1.1's RTL and testbench into rtl/ and tb/, and the lock now holds those
