@@ -509,8 +509,8 @@ in reset again. A core that keeps the L2 TLB and store unit idle during the run,
 transfer in those cycles.
 
 Release 1.2 hands off the views of run r24, made by ``make signoff`` from a clean checkout of commit b108001 and
-given SIGNOFF PASS, also under ``--release``. It rebuilds the block from synthesis with a new clock tree and the function of
-release 1.1, so its netlist, parasitics and timing models replace release 1.1's in full, with the same outline, pins
-and pin order. The clock-tree, scan, power, IR and timing-model figures in these notes are run r24's. One of the
+given SIGNOFF PASS, also under ``--release``. It rebuilds the block from synthesis with a new clock tree and the
+function of release 1.1, so its netlist, parasitics and timing models replace release 1.1's in full, with the same
+outline, pins and pin order. The clock-tree, scan, power, IR and timing-model figures in these notes are run r24's. One of the
 project's own bounds is missed: the idle clock-tree power (0.445 mW, *estimate*) is over its bound of 85% of
 release 1.1's (0.424 mW), while the idle ratio (13.7%) meets both its bound and the specification's 15%.
