@@ -10,8 +10,8 @@ walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 at 900 
 ![placement of the final database of run r24](runs/final.png)
 
 Release 1.2 gives **SIGNOFF PASS** at run r24, one `make signoff` at ten threads from a clean checkout of commit
-b108001 (runs/release-r24.rst), also under `--release`, and meets every target of the specification. It rebuilds the block from synthesis with a clock tree designed for
-latency and power, and its function is that of release 1.1. Against release 1.1 the greatest `clk` insertion at SS
+b108001 (runs/release-r24.rst), also under `--release`, and meets every target of the specification. It rebuilds
+the block from synthesis with a clock tree designed for latency and power, and its function is that of release 1.1. Against release 1.1 the greatest `clk` insertion at SS
 falls from 463 to 360 ps, the register skew from 277 to 130 ps, the timing model's latency arcs from 137..413 to
 217..345 ps, and sign-off's walk-storm clock power from 1.420 to 1.189 mW (83.7%), with no delay buffer left on a
 port register's clock (the clock tree is drawn in runs/clock-tree.png). One bound that the release set itself is
