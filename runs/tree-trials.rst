@@ -282,6 +282,24 @@ route stopped; from tD on, global route ran to the end.
      - 13.56%
      - -8.8
      - -20.2 / +5.1
+   * - tH
+     - as tF, with gate clones of up to 144 flops within 120 um
+     - 425.8
+     - 173.9
+     - 1.291
+     - 0.412
+     - 13.15%
+     - +3.6
+     - +3.7 / +5.0
+   * - tJ
+     - as tF, with gate clones of up to 108 flops within 90 um
+     - 381.7
+     - 137.7
+     - 1.300
+     - 0.418
+     - 13.27%
+     - +3.2
+     - +2.7 / +3.7
 
 Against the bounds, the tree stage reads insertion about 5% high, skew about 4% low and idle tree power about 5% high
 (t9 against r23). Smaller cells below the whole gates cut walk-storm power by 30 to 50 uW, but make each gate's own
@@ -306,3 +324,11 @@ t9 (0.441 mW routed), tC, tE and tF miss as well, and to meet the walk-storm tre
 Routed in run r24 (runs/release-r24.rst), tF read insertion 360.1 ps and skew 130.5 ps, 1.333 mW walk-storm and
 0.445 mW idle, and an idle ratio of 13.72%: the tree stage had read insertion 6% high, skew 5% low, walk-storm power
 1.6% high and idle power 5.2% high, as for t9.
+
+After run r24, trials tH and tJ went after the idle tree from the gates' side. Of the 120 first-level gates, 24 are
+clones of gates with a port register or a late enable, each with 2.2 fF of clock pin and a branch wire on the tree
+that runs in idle. Larger clone groups (tJ: 108 flops within 90 um, 12 fewer clones) keep tF's insertion and cut
+the idle tree by 50 uW and the walk-storm tree by 55 uW at the tree stage, at 14 ps more skew; tH's larger groups
+still (144 flops within 120 um) moved the selector's deepest sinks and took insertion to 426 ps. At the tree-stage
+ratios of t9 and tF, tJ would read about 0.40 mW idle, 1.28 mW walk-storm and 145 ps of skew routed, which meets
+every bound, the skew with 5 ps to spare.
