@@ -330,5 +330,7 @@ clones of gates with a port register or a late enable, each with 2.2 fF of clock
 that runs in idle. Larger clone groups (tJ: 108 flops within 90 um, 12 fewer clones) keep tF's insertion and cut
 the idle tree by 50 uW and the walk-storm tree by 55 uW at the tree stage, at 14 ps more skew; tH's larger groups
 still (144 flops within 120 um) moved the selector's deepest sinks and took insertion to 426 ps. At the tree-stage
-ratios of t9 and tF, tJ would read about 0.40 mW idle, 1.28 mW walk-storm and 145 ps of skew routed, which meets
-every bound, the skew with 5 ps to spare.
+ratios of t9 and tF, tJ would read about 0.40 mW idle, 1.28 mW walk-storm and 145 ps of skew routed. But its port
+registers lie up to 71.1 ps from the mean arrival at the tree stage (tF 50.3 ps, which sign-off read as 52.4 ps on
+r24), against sign-off's port-skew limit of 55.6 ps, because the port gates' clones grew with the others. A release
+run of tJ was started and stopped in its floorplan stage once this was read.
