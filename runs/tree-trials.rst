@@ -194,7 +194,7 @@ the columns of the table above understate tree power by the clock wires' share.
 
 The idle tree is set by what runs above the gates: 120 first-level gates, each with 2.2 fF on its clock pin, 102 ungated
 flops, and the wire to reach them. The trials below start from r23's stitched database, as t3 to t9 did, and keep
-t9's gate structure (386 gates, 240 clones). Trials tA to tC ran before the global-route fix below, so their global
+t9's gate structure (386 gates, 240 clones) up to tG. Trials tA to tC ran before the global-route fix below, so their global
 route stopped; from tD on, global route ran to the end.
 
 .. list-table::
@@ -306,8 +306,8 @@ Against the bounds, the tree stage reads insertion about 5% high, skew about 4% 
 tree slower, and a slower gated tree moves the ungated sinks down the trunk, where they run in idle. tB's deepest
 sink hung below the selector's region driver, which the rule for small groups had made a BUFx4 (65 ps on its own), so
 tB read 394 ps of insertion and 145 ps of skew. With the region drivers kept at their size, tF has t9's skew and
-12 ps more insertion, and gives back the idle power that tB had saved. The hold at FF after the tree stage's repair is read before global route, which
-now repairs it: tD to tG reached +4.2 to +5.1 ps there. The tree-stage repair inserted 31 to 54 hold cells in these
+12 ps more insertion, and gives back the idle power that tB had saved. The hold at FF after the tree stage's repair
+is read before global route, which now repairs it: tD to tG reached +4.2 to +5.1 ps there. The tree-stage repair inserted 31 to 54 hold cells in these
 trials against 1,615 in t9, and stopped with RSZ-0064 on scan-in paths that global route then repaired.
 
 Global route now steps a gate clone up (ICGx4 to ICGx5, the same clock-pin load) as it steps buffers, at 78 ps at
@@ -328,8 +328,8 @@ Routed in run r24 (runs/release-r24.rst), tF read insertion 360.1 ps and skew 13
 After run r24, trials tH and tJ went after the idle tree from the gates' side. Of the 120 first-level gates, 24 are
 clones of gates with a port register or a late enable, each with 2.2 fF of clock pin and a branch wire on the tree
 that runs in idle. Larger clone groups (tJ: 108 flops within 90 um, 12 fewer clones) keep tF's insertion and cut
-the idle tree by 50 uW and the walk-storm tree by 55 uW at the tree stage, at 14 ps more skew; tH's larger groups
-still (144 flops within 120 um) moved the selector's deepest sinks and took insertion to 426 ps. At the tree-stage
+the idle tree by 50 uW and the walk-storm tree by 55 uW at the tree stage, at 14 ps more skew. tH's larger groups
+still (144 flops within 120 um) took insertion to 426 ps and skew to 174 ps. At the tree-stage
 ratios of t9 and tF, tJ would read about 0.40 mW idle, 1.28 mW walk-storm and 145 ps of skew routed. But its port
 registers lie up to 71.1 ps from the mean arrival at the tree stage (tF 50.3 ps, which sign-off read as 52.4 ps on
 r24), against sign-off's port-skew limit of 55.6 ps, because the port gates' clones grew with the others. A release
