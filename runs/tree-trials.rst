@@ -333,4 +333,7 @@ still (144 flops within 120 um) took insertion to 426 ps and skew to 174 ps. At 
 ratios of t9 and tF, tJ would read about 0.40 mW idle, 1.28 mW walk-storm and 145 ps of skew routed. But its port
 registers lie up to 71.1 ps from the mean arrival at the tree stage (tF 50.3 ps, which sign-off read as 52.4 ps on
 r24), against sign-off's port-skew limit of 55.6 ps, because the port gates' clones grew with the others. A release
-run of tJ was started and stopped in its floorplan stage once this was read.
+run of tJ was started and stopped in its floorplan stage once this was read. Keeping the port gates at 72 flops
+within 60 um while the others took larger groups gave tF's tree again, with 240 clones: every gate that is cloned
+at the first level clocks port registers, so the clone groups there are held by the port-skew limit, and these trials
+leave the idle tree bound missed.
