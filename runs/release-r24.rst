@@ -183,12 +183,13 @@ The idle tree
 
 Above the gates the tree runs in idle: the root, the region drivers, the branch and leaf buffers, the clock pins of
 120 first-level gates (2.2 fF each) and of 102 ungated flops, and the wire that joins them (303 fF on r23's final
-database). Of the 0.445 mW, the 20 branch buffers take 150 uW, the 11 region drivers of both clocks 144 uW, the 14 leaves 75 uW,
-the two roots (``clk`` and ``pclk``) 37 uW and the gates themselves 40 uW, each buffer's figure holding the switching
-of the net that it drives. Run r23's tree had 7 region drivers (76 uW) and 26 branch buffers (211 uW). The trials that cut that part (tA, tB, tD, tG) did so by making the gated trees below the whole gates
-faster or slower, and each missed insertion, skew or setup at the tree stage or at global route. Release 1.2 keeps
-tF, whose idle tree is 0.445 mW against the bound of 0.424 mW; the best routed figure is r23's 0.441 mW. The idle
-ratio, the figure that the requirements bound, is 13.72% against 15% and below the baseline's 13.81%.
+database). Of the 0.445 mW, the 20 branch buffers take 150 uW, the 11 region drivers of both clocks 144 uW, the 14
+leaves 75 uW, the two roots (``clk`` and ``pclk``) 37 uW and the gates themselves 40 uW, each buffer's figure holding
+the switching of the net that it drives. Run r23's tree had 7 region drivers (76 uW) and 26 branch buffers (211 uW).
+The trials that cut that part (tA, tB, tD, tG) did so by making the gated trees below the whole gates faster or
+slower, and each missed insertion, skew or setup at the tree stage or at global route. Release 1.2 keeps tF, whose
+idle tree is 0.445 mW against the bound of 0.424 mW; the best routed figure is r23's 0.441 mW. The idle ratio, the
+figure that the requirements bound, is 13.72% against 15% and below the baseline's 13.81%.
 
 Not run
 -------
