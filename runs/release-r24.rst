@@ -189,7 +189,9 @@ the switching of the net that it drives. Run r23's tree had 7 region drivers (76
 The trials that cut that part (tA, tB, tD, tG) did so by making the gated trees below the whole gates faster or
 slower, and each missed insertion, skew or setup at the tree stage or at global route. Release 1.2 keeps tF, whose
 idle tree is 0.445 mW against the bound of 0.424 mW; the best routed figure is r23's 0.441 mW. The idle ratio, the
-figure that the requirements bound, is 13.72% against 15% and below the baseline's 13.81%.
+figure that the requirements bound, is 13.72% against 15% and below the baseline's 13.81%. Trials tH, tJ and tM after
+the run (larger gate-clone groups, regular-flavour tree buffers) cut the idle estimate but missed insertion, skew or
+the port-skew limit at the tree stage (runs/tree-trials.rst).
 
 Not run
 -------

@@ -300,6 +300,15 @@ route stopped; from tD on, global route ran to the end.
      - 13.27%
      - +3.2
      - +2.7 / +3.7
+   * - tM
+     - as tF, with every buffer above the gates and below the whole gates in the regular flavour
+     - 466.1
+     - 197.0
+     - 1.317
+     - 0.436
+     - 13.57%
+     - -12.1
+     - not read
 
 Against the bounds, the tree stage reads insertion about 5% high, skew about 4% low and idle tree power about 5% high
 (t9 against r23). Smaller cells below the whole gates cut walk-storm power by 30 to 50 uW, but make each gate's own
@@ -337,3 +346,7 @@ run of tJ was started and stopped in its floorplan stage once this was read. Kee
 within 60 um while the others took larger groups gave tF's tree again, with 240 clones: every gate that is cloned
 at the first level clocks port registers, so the clone groups there are held by the port-skew limit, and these trials
 leave the idle tree bound missed.
+
+Trial tM took every tree buffer from the low to the regular threshold flavour. It saved 32 uW of idle power at the
+tree stage, far less than the 450 ps-class tree it made (insertion 466 ps, skew 197 ps, port registers 88 ps from the
+mean arrival), so it was not pursued.
