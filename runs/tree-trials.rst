@@ -348,5 +348,5 @@ at the first level clocks port registers, so the clone groups there are held by 
 leave the idle tree bound missed.
 
 Trial tM took every tree buffer from the low to the regular threshold flavour. It saved 32 uW of idle power at the
-tree stage, far less than the 450 ps-class tree it made (insertion 466 ps, skew 197 ps, port registers 88 ps from the
-mean arrival), so it was not pursued.
+tree stage, but the slower cells took insertion to 466 ps, skew to 197 ps and the port registers to 88 ps from the
+mean arrival, so it was not pursued.
