@@ -69,6 +69,7 @@ export CTS_CHILD_FANOUT = 16
 # a tree buffer of up to so many sinks is the small cell, which costs less in idle where it is above the gates
 export CTS_SMALL_FANOUT = 3
 export CTS_SMALL_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_TOP_SMALL_BUFFER = BUFx4_ASAP7_75t_L
 # ps of enable slack at placement for a gate to stay whole, since its clock then arrives about 200 ps earlier
 export CTS_WHOLE_GATE_SLACK = 150
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_R
@@ -85,8 +86,10 @@ export CTS_GATE_SIZES = ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 # um from the root within which a sink may hang on the root net itself
 export CTS_ROOT_REACH = 30
+# every region driver runs in idle with about 4.4 uW of its own, so a driver takes up to 16 sinks: six drivers
+# instead of eleven cut the idle tree by about 25 uW, with the insertion and skew of twelve
 export CTS_REGION_BUFFER = BUFx8_ASAP7_75t_L
-export CTS_REGION_FANOUT = 12
+export CTS_REGION_FANOUT = 16
 # below a whole gate the branch buffers run at every enabled cycle of walk storm, and a BUFx4 drives their ten
 # leaves or clones with half the internal power of a BUFx8
 export CTS_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
@@ -95,6 +98,7 @@ export CTS_BRANCH_DIAMETER = 60
 # above the gates the branch buffers and the leaves of the ungated registers run in idle, so they are small; a leaf
 # of 16 flops within 30 um is about 12 fF, which a BUFx4 drives well inside the leaf slew below
 export CTS_TOP_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_TOP_BRANCH_FANOUT = 10
 export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_LEAF_FANOUT = 16
 export CTS_LEAF_DIAMETER = 30

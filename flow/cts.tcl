@@ -114,7 +114,7 @@ set tree_buffers 0
 proc add_buffer {cell prefix parent sinks {fixed 0}} {
   set block [ord::get_db_block]
   if {!$fixed && [llength $sinks] <= $::env(CTS_SMALL_FANOUT)} {
-    set cell $::env(CTS_SMALL_BUFFER)
+    set cell [expr {[string match *_tree_* $prefix] ? $::env(CTS_TOP_SMALL_BUFFER) : $::env(CTS_SMALL_BUFFER)}]
   }
   set name ${prefix}_$::tree_buffers
   incr ::tree_buffers
@@ -404,7 +404,7 @@ proc build_levels {trunk sinks taps prefix} {
       dict lappend pending $name {*}[buffer_groups $::env(CTS_LEAF_BUFFER) ${prefix}_${name}_leaf $trunk \
         $registers $::env(CTS_LEAF_FANOUT) $::env(CTS_LEAF_DIAMETER) 1]
       dict lappend pending $name {*}[buffer_groups $::env(CTS_TOP_BRANCH_BUFFER) ${prefix}_${name}_branch $trunk \
-        $others $::env(CTS_BRANCH_FANOUT) $::env(CTS_BRANCH_DIAMETER) 1]
+        $others $::env(CTS_TOP_BRANCH_FANOUT) $::env(CTS_BRANCH_DIAMETER) 1]
     }
   }
 }
