@@ -350,3 +350,167 @@ leave the idle tree bound missed.
 Trial tM took every tree buffer from the low to the regular threshold flavour. It saved 32 uW of idle power at the
 tree stage, but the slower cells took insertion to 466 ps, skew to 197 ps and the port registers to 88 ps from the
 mean arrival, so it was not pursued.
+
+Trials for the idle tree after run r24
+--------------------------------------
+
+Run r24's idle tree, split by instance on its final database, takes 49 uW of internal power in its 11 region drivers
+(BUFx8, 4.4 uW each), 37 uW in its 20 branch buffers and 22 uW in its 14 leaves, and 292 uW of switching in the
+nets that they and the two roots drive. The trials below start from tF and r23's stitched database, as before, and
+go after the region drivers and the small buffers above the gates. Port registers is the greatest distance of a port
+register from the mean `clk` arrival at the tree stage, at SS with OCV, against sign-off's 55.6 ps (tF 50.3 ps, which
+sign-off read as 52.4 ps on r24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 8 9 9 8 8 8 10
+
+   * - Trial
+     - Change from tF
+     - Insertion (ps)
+     - Skew (ps)
+     - Walk-storm tree (mW)
+     - Idle tree (mW)
+     - Idle ratio
+     - Hold FF (ps)
+     - Port registers (ps)
+     - Global route setup / hold (ps)
+   * - tN
+     - region drivers BUFx4
+     - 420.1
+     - 159.1
+     - 1.326
+     - 0.440
+     - 13.60%
+     - +2.7
+     - 83.6
+     - -12.4 / +4.8
+   * - tP
+     - region drivers of up to 16 sinks (chosen)
+     - 383.3
+     - 120.9
+     - 1.329
+     - 0.443
+     - 13.62%
+     - -5.8
+     - 49.9
+     - -0.4 / +5.1
+   * - tR
+     - region drivers of up to 24 sinks
+     - 417.1
+     - 170.3
+     - 1.329
+     - 0.443
+     - 13.64%
+     - -56.2
+     - 91.3
+     - -36.9 / +5.1
+   * - tQ
+     - as tP, with top branches of up to 16 sinks
+     - 411.7
+     - 167.6
+     - 1.312
+     - 0.425
+     - 13.39%
+     - +2.9
+     - 82.5
+     - +11.6 / +4.5
+   * - tS
+     - as tP, with BUFx2 leaves above the gates and BUFx2 for every buffer of three sinks or fewer
+     - 392.8
+     - 141.3
+     - 1.307
+     - 0.432
+     - 13.55%
+     - +3.1
+     - 39.9
+     - -9.2 / +5.1
+   * - tV
+     - as tP, with BUFx2 leaves above the gates
+     - 394.2
+     - 149.3
+     - 1.328
+     - 0.442
+     - 13.68%
+     - +4.3
+     - 67.6
+     - +3.9 / +5.0
+   * - tW
+     - as tP, with BUFx2 for the buffers of three sinks or fewer above the gates
+     - 392.4
+     - 130.6
+     - 1.325
+     - 0.438
+     - 13.51%
+     - +3.5
+     - 52.9
+     - -8.1 / +5.0
+   * - tX
+     - as tW, with top branches of up to 12 sinks
+     - 411.8
+     - 175.1
+     - 1.307
+     - 0.421
+     - 13.30%
+     - +2.9
+     - 83.6
+     - -31.1 / +4.8
+   * - tU
+     - as tP, with six balance rounds
+     - 383.3
+     - 120.9
+     - 1.329
+     - 0.443
+     - 13.62%
+     - -5.8
+     - 49.9
+     - -8.6 / +5.1
+   * - tT
+     - as tS, with six balance rounds
+     - 392.8
+     - 141.3
+     - 1.307
+     - 0.432
+     - 13.55%
+     - +3.1
+     - 39.9
+     - +6.1 / +5.0
+   * - tY
+     - as tU, where only the worse half of the sinks outside the tolerance move in a round
+     - 384.8
+     - 122.1
+     - 1.335
+     - 0.449
+     - 13.71%
+     - +3.5
+     - 47.1
+     - +16.3 / +5.1
+   * - tZ
+     - as tX, with six rounds that move the worse half
+     - 402.3
+     - 168.5
+     - 1.319
+     - 0.432
+     - 13.47%
+     - +3.5
+     - 81.9
+     - -10.9 / +5.1
+
+Fewer, fuller region drivers are the one change that keeps tF's insertion, skew and port registers: tP's six drivers
+take 94 uW of idle power against tF's eleven at 153 uW. Some sinks then move from the region drivers to the
+branches below them (207 uW against 157 uW), so the idle tree falls by 25 uW, to 0.443 mW at the tree stage, which
+at t9's and tF's ratio of 0.95 reads about 0.421 mW routed against the bound of 0.424 mW. BUFx4 region drivers (tN)
+and drivers of 24 sinks (tR) are slower, and the balance then puts the port registers 84 to 91 ps from the mean.
+
+Every other change that saves idle power moves the balance. The rounds of the balance swing: where every sink
+outside the tolerance moves, the second round of each trial reads 452 to 473 ps, and the kept round is the first or
+the third. Six rounds (tU, tT) kept the same
+round as three. Moving only the worse half of the sinks in a round (tY, tZ, a variant of the script that was not
+kept) still swung. Top branches of 12 or 16 sinks (tQ, tX, tZ) save 11 to 22 uW more, but the kept assignment then
+reads 402 to 412 ps of insertion, 168 to 175 ps of skew and port registers 82 to 84 ps from the mean. BUFx2 small
+buffers save 5 uW above the gates (tW) at 10 ps more insertion and port registers at 52.9 ps, 2.7 ps from the limit
+before routing. tS and tT are one tree built twice (tT's extra rounds kept the same assignment under other buffer
+names), as are tP and tU, and global route read setup 15 and 8 ps apart on them: that is the spread that legalization
+alone gives.
+
+Trial tP is routed in run r25.
