@@ -405,3 +405,14 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 47,448
      - 7,089
      - release-r24
+   * - r25
+     - release 1.2's release run (trial tP), clean checkout of 27f2f89, ten threads; SIGNOFF PASS, also under
+       ``--release``; every own check passes (idle clock tree 0.421 against 0.424 mW)
+     - +10.8
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 46,751
+     - 7,018
+     - release-r25

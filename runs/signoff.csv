@@ -2,20 +2,20 @@ name,figure,value
 pmh,bench_hit_stream_cycles,224
 pmh,bench_hit_stream_lookups,224
 pmh,bench_pb_hit_latency_max,4
-pmh,cell_area_um2,7089.34
+pmh,cell_area_um2,7018.4
 pmh,core_area_um2,21957.6
 pmh,die_area_um2,22605
 pmh,excepted_endpoints,10040
 pmh,exceptions,7
 pmh,hit_stream_cycles_per_lookup,1
-pmh,hold_slack_ns,0.000422
+pmh,hold_slack_ns,0.001114
 pmh,max_delays_ns,1.111
 pmh,period_ns,1.111
-pmh,power_mw,48.0116
-pmh,setup_slack_ns,0.016924
+pmh,power_mw,47.9665
+pmh,setup_slack_ns,0.010824
 pmh,synth_cells,43600
 pmh,timed_endpoints,75300
-pmh,wire_length_um,383467
+pmh,wire_length_um,381516
 pmh_bist_map,bench_hit_stream_cycles,224
 pmh_bist_map,bench_hit_stream_lookups,224
 pmh_bist_map,bench_pb_hit_latency_max,4

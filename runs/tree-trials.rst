@@ -513,4 +513,6 @@ before routing. tS and tT are one tree built twice (tT's extra rounds kept the s
 names), as are tP and tU, and global route read setup 15 and 8 ps apart on them: that is the spread that legalization
 alone gives.
 
-Trial tP is routed in run r25.
+Trial tP was routed in run r25 (runs/release-r25.rst) and read insertion 357.3 ps, skew 132.8 ps, 1.309 mW
+walk-storm and 0.421 mW idle, every bound met: the tree stage had read insertion 7% high, skew 9% low, walk-storm
+power 1.5% high and idle power 5.2% high.
