@@ -355,7 +355,7 @@ Covering runs
 
 The flow and sign-off runs named in the table gave these results for the findings that rest on a run rather than on a
 testbench case. Run r6 is the first full sign-off. The results for R20 to R27 are given in the run records of
-release 1.1 (runs r19 to r21). The results for R28 to R32 come from runs r22 and r23 and from run r24, the release
+release 1.1 (runs r19 to r21). The results for R28 to R32 come from runs r22 to r24 and from run r25, the release
 run of release 1.2.
 
 .. list-table::
@@ -401,18 +401,18 @@ run of release 1.2.
      - The tree trials were judged with the idle tree power and the idle ratio beside the walk-storm figures
        (runs/tree-trials.rst). The 2-point offset came from clock nets estimated without wires at the tree stage;
        with the wires in, run r23's tree stage read the idle ratio 0.5 points above its final figure, so the later
-       trials were judged without it. On run r24 the idle ratio is 13.72% against the baseline's 13.81% and the
-       15% limit, but the idle tree power is 0.445 mW against the bound of 0.424 mW (0.441 mW on r23). The trees
-       that met that bound at the tree stage missed insertion, skew or setup, so the bound stands in
-       signoff/pending with its figure.
+       trials were judged without it. Runs r23 and r24 missed the idle tree bound (0.441 and 0.445 mW against
+       0.424 mW). Region drivers of up to 16 sinks (trial tP) took 25 uW off the idle tree at the tree stage with the
+       same insertion and skew, and on run r25 the idle tree power is 0.421 mW and the idle ratio 13.24%, against the
+       baseline's 13.81% and the 15% limit, so both bounds are met.
    * - R29
      - The tree stage estimates clock wires after the constraints (a clock net estimated before them read no wire at
        all), and global route steps up the driver of any register clock pin over 78 ps at SS, gate clones included,
        before its last hold repair. Run r23 upsized none, since its slow pins hung on a gate clone outside the
-       ladder, and 5 pins read 61.3 ps at TT. Run r24 stepped that clone from ICGx4 to ICGx5 at global route, the
-       hold repair followed, and sign-off's clocks check passed with 53.6 ps at worst and hold at +0.4 ps. The leaf
-       nets are still estimated on M5 like the trunk, not on M2 and M3 as the fix asks: the leaf split threshold
-       (70 ps at SS) and the global-route step (78 ps at SS on global-route wires) carry the difference.
+       ladder, and 5 pins read 61.3 ps at TT. Runs r24 and r25 stepped that clone from ICGx4 to ICGx5 at global
+       route, the hold repair followed, and sign-off's clocks check passed (53.4 ps at worst on r25, hold +1.1 ps).
+       The leaf nets are still estimated on M5 like the trunk, not on M2 and M3 as the fix asks: the leaf split
+       threshold (70 ps at SS) and the global-route step (78 ps at SS on global-route wires) carry the difference.
    * - R30
      - Run r22 rebuilt release 1.1 from a clean checkout of 88de56a and gave every baseline figure
        (runs/baseline-r22.rst); the bounds were written into signoff/pmh.toml and scripts/clock_bounds.toml before
@@ -421,5 +421,5 @@ run of release 1.2.
      - In run r22 every sign-off check but the lock passed at both levels, and the README's release table says that
        release 1.1's sign-off rests on run r21.
    * - R32
-     - The swapped-bits fault is a patch on rtl/pmh_stride.sv in signoff/pmh.toml; in runs r23 and r24 sign-off's
+     - The swapped-bits fault is a patch on rtl/pmh_stride.sv in signoff/pmh.toml; in runs r23 to r25 sign-off's
        faults check caught both planted faults (2 of 2).

@@ -66,7 +66,7 @@ parasitics and the constraints' board driver at each clock pin, without OCV dera
 board driver's input to the clock pins of the registers and macros. The ``clk`` tree also reaches 10 macro clock
 pins (the replay queue's register file has two).
 
-.. list-table:: Clock tree of run r24 (release 1.2)
+.. list-table:: Clock tree of run r25 (release 1.2)
    :header-rows: 1
    :widths: 9 9 14 20 12 12 24
 
@@ -80,48 +80,49 @@ pins (the replay queue's register file has two).
    * - ``clk``
      - SS
      - 8,302
-     - 229.6 and 360.1
-     - 130.5
-     - 506
+     - 224.4 and 357.3
+     - 132.8
+     - 505
      - 120 at level 1, 266 at level 2
    * - ``clk``
      - FF
      - 8,302
-     - 144.1 and 216.6
-     - 87.0
-     - 506
+     - 126.6 and 202.8
+     - 76.2
+     - 505
      - 120 at level 1, 266 at level 2
    * - ``pclk``
      - SS
      - 103
-     - 89.2 and 125.0
-     - 35.8
+     - 89.6 and 125.0
+     - 35.4
      - 9
      - 3 at level 1
    * - ``pclk``
      - FF
      - 103
-     - 51.5 and 65.5
-     - 14.0
+     - 51.7 and 65.6
+     - 13.9
      - 9
      - 3 at level 1
 
-The tree is built by the flow itself and balanced by the level at which each sink taps it (Hedgehog-PMH
-Specification, section Clock tree). A BUFx12f root at the ``clk`` pin drives one BUFx8 driver for each region of the
-floorplan over trunk wires on M5 to M7. Below them, BUFx4 branch and leaf buffers reach 120 first-level clock gates and
-102 ungated flops. Each whole gate drives its flops through two BUFx4 levels, and the other gates are cloned beside
-their flops (240 clones). No delay buffer sits on a port register's clock. The earliest ``clk`` register is a response
-register of the page-directory cache and the latest an index register of the replay queue, behind the queue's request
-gate. The macro clock pins lie between 265.7 and 351.4 ps at SS. Sign-off measures skew only among the port registers
-and passes it against 55.6 ps, and setup and hold are met with the propagated tree. The tree takes 1.33 mW in
-walk-storm, 26.6% of the standard-cell power and 9.5% of the total with the Liberty macro power, and 0.445 mW in idle.
+The tree is built by the flow itself and balanced by the level at which each sink taps it (Hedgehog-PMH Specification,
+section Clock tree). A BUFx12f root at the ``clk`` pin drives five BUFx8 region drivers, each over at most 16 sinks of
+one region of the floorplan, over trunk wires on M5 to M7. Below them, BUFx4 branch and leaf buffers reach 120
+first-level clock gates and 102 ungated flops. Each whole gate drives its flops through two BUFx4 levels, and the
+other gates are cloned beside their flops (240 clones). No delay buffer sits on a port register's clock. The earliest
+``clk`` register is a fill-data register of the lookup and the latest a replacement-state register of PB group 2,
+behind that group's gate. The macro clock pins lie between 254.8 and 345.2 ps at SS. Sign-off measures skew only among
+the port registers and passes it against 55.6 ps, and setup and hold are met with the propagated tree. The tree takes
+1.31 mW in walk-storm, 26.5% of the standard-cell power and 9.4% of the total with the Liberty macro power, and
+0.421 mW in idle.
 
 The timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the latency from the clock pin with
-the board driver left out: 216.7 and 344.6 ps for ``clk`` at SS, 137.9 and 224.0 ps at FF, 76.2 and 109.2 ps for
-``pclk`` at SS and 45.2 and 58.3 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears
-the driver, and fails if they differ. With the constraints' BUFx2 driver the latency is 12.8 to 15.5 ps longer at SS
+the board driver left out: 211.6 and 341.7 ps for ``clk`` at SS, 120.5 and 195.7 ps at FF, 76.6 and 109.2 ps for
+``pclk`` at SS and 45.5 and 58.4 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears
+the driver, and fails if they differ. With the constraints' BUFx2 driver the latency is 12.8 to 15.6 ps longer at SS
 and 6.2 to 7.1 ps at FF for ``clk``, so the core must time the clock pins with its own driver and edge rate. Against
-release 1.1 (136.95 to 412.75 ps at SS) the greatest latency is 68 ps shorter and the spread 148 ps narrower.
+release 1.1 (136.95 to 412.75 ps at SS) the greatest latency is 71 ps shorter and the spread 146 ps narrower.
 
 Contracts of the surrounding blocks
 -----------------------------------
@@ -228,7 +229,7 @@ turn, a run with a stuck-at-0 and one with a stuck-at-1 planted in that macro's 
 ``bist_fail`` high and exactly that macro's bit set in BIST_STATUS. It also reads BIST_STATUS around ``rst_n`` alone
 and ``presetn`` alone, each during a run and after one, around ``bist_mode`` lowered before ``bist_done``, and around
 ``bist_mode`` lowered just as the engine's done rises. Sign-off runs it on the final netlist from three random starts
-and from all ones. It passed on the final netlists of run r21 (release 1.1) and run r24 (release 1.2).
+and from all ones. It passed on the final netlists of run r21 (release 1.1) and run r25 (release 1.2).
 
 Scan test
 ---------
@@ -237,7 +238,7 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
 ``scan_en`` low at the functional periods. Every flop except the four of the two reset synchronizers is scanned.
 ``scan_in[i]`` feeds chain i and chain i ends at ``scan_out[i]``.
 
-.. list-table:: Scan chains of run r24 (release 1.2)
+.. list-table:: Scan chains of run r25 (release 1.2)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -256,7 +257,7 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
 
 The 16 chains hold 8,401 flops, so a pattern takes 554 shift cycles (5.54 us at 10 ns) and its capture cycles. No
 ATPG pattern set is delivered, and no fault coverage has been computed. ``scripts/scan_shift.py`` shifted a pattern
-through every chain of run r24's final netlist.
+through every chain of run r25's final netlist.
 
 Power
 -----
@@ -267,7 +268,7 @@ testbench runs ``test=walk_storm``, ``test=partial_load`` and ``test=idle``, eac
 cycles once the workload has settled, and it annotates every cell pin. The clock tree column holds the tree buffers
 and clock gates. The registers' own clock-pin power is in the sequential column.
 
-.. list-table:: Power at TT in mW, run r24 (release 1.2)
+.. list-table:: Power at TT in mW, run r25 (release 1.2)
    :header-rows: 1
    :widths: 16 14 10 10 12 9 10 10 9
 
@@ -282,38 +283,38 @@ and clock gates. The registers' own clock-pin power is in the sequential column.
      - Total
    * - walk-storm
      - 821.6 to 1,932.6
-     - 1.333
-     - 1.706
-     - 1.939
-     - 0.022
-     - 5.001
+     - 1.309
+     - 1.707
+     - 1.915
+     - 0.020
+     - 4.951
      - 9.003
-     - 14.004
+     - 13.954
    * - partial load
      - 821.6 to 1,932.6
-     - 0.677
+     - 0.654
      - 0.555
-     - 0.459
-     - 0.025
-     - 1.717
+     - 0.453
+     - 0.022
+     - 1.684
      - 2.147
-     - 3.864
+     - 3.831
    * - idle
      - 630.5 to 1,741.5
-     - 0.445
-     - 0.134
-     - 0.082
-     - 0.026
-     - 0.686
+     - 0.421
+     - 0.133
+     - 0.078
+     - 0.023
+     - 0.655
      - 1.160
-     - 1.846
+     - 1.816
 
-Idle and partial load take 13.7% and 34.3% of the walk-storm standard-cell power, against the specification's 15% and
+Idle and partial load take 13.2% and 34.0% of the walk-storm standard-cell power, against the specification's 15% and
 40%. The macro figures come from the kit's typical-only fake SRAM views, so they and the totals are *estimates*. For
 the power grid the specification counts each macro at 4 mW when enabled and 0.3 mW when not, which gives 32.3 mW in
 walk-storm (eight macros enabled, stride bank 0 never), 24.9 mW in partial load and 2.7 mW in idle.
 
-Sign-off's power check reads 48.01 mW for walk-storm (4.18 mW of cells and 43.83 mW of macros), of which 1.19 mW is
+Sign-off's power check reads 47.97 mW for walk-storm (4.14 mW of cells and 43.83 mW of macros), of which 1.17 mW is
 the clock network. It averages over the whole ``test=walk_storm`` run of 3,625 ns, reset and ramp included, and adds
 the specification's 4 mW to each macro's Liberty power, whereas the table covers the steady window and gives the
 Liberty macro power alone.
@@ -321,10 +322,10 @@ Liberty macro power alone.
 Static IR drop
 --------------
 
-``scripts/ir.py`` (``make ir``) solves the grid of run r24 with OpenROAD's PDNSim at 1.25 times walk-storm power:
-5.00 mW of cells and 32.3 mW of macros counted as above, 46.63 mW in all, fed from the bump sites of the 50 um grid
+``scripts/ir.py`` (``make ir``) solves the grid of run r25 with OpenROAD's PDNSim at 1.25 times walk-storm power:
+4.95 mW of cells and 32.3 mW of macros counted as above, 46.56 mW in all, fed from the bump sites of the 50 um grid
 that fall on the die (11 for VDD and 12 for VSS, on M9). The worst drop is 8.03 mV (1.15%) on VDD, at a power pin of
-the sampling-table way macro ``lookup.sq.ways[1]`` in the southwest, and 9.66 mV (1.38%) on VSS, at a pin of the replay
+the sampling-table way macro ``lookup.sq.ways[1]`` in the southwest, and 9.65 mV (1.38%) on VSS, at a pin of the replay
 queue's register file at the north edge, against the specification's 3% (21 mV). In the standard-cell rows the drop
 stays between about 1 and 5 mV. The map is in runs/ir_map.png, drawn by ``scripts/ir_png.py`` from the 2 um
 bins of the solution, with the bump sites and the macro outlines. Since the macro loads are the specification's
@@ -395,11 +396,11 @@ mode:
 at SS in the functional mode, both without OCV and uncertainty. It reads each clock-to-output table as an STA tool
 does, at the external load plus the output pin's own capacitance, which the model sets to the block's port net. Over
 all 760 inputs every setup arc equals flat timing. Over the 268 timed outputs at the constraints' 5 fF the model is
-slower than flat timing by 9.7 to 15.0 ps in run r24, because its base delay already holds the 5 fF that the
+slower than flat timing by 9.7 to 15.0 ps in run r25, because its base delay already holds the 5 fF that the
 constraints put on each port while the model was written. The table gives the worst bit of each port group in flat
 timing.
 
-.. list-table:: Slow timing model against flat timing of run r24, SS, functional mode
+.. list-table:: Slow timing model against flat timing of run r25, SS, functional mode
    :header-rows: 1
    :widths: 28 18 24 10 10 10
 
@@ -412,50 +413,50 @@ timing.
    * - West, L2 TLB
      - ``l2t_fill_ready``
      - setup to ``clk``, fall
-     - 197.9
-     - 197.9
+     - 217.6
+     - 217.6
      - 0.0
    * - West, L2 TLB
-     - ``l2t_req_ready``
+     - ``l2t_fill_data[29]``
      - ``clk`` to output, rise
-     - 564.9
-     - 551.1
-     - +13.8
+     - 547.1
+     - 533.2
+     - +13.9
    * - East, cache and snoop
      - ``cache_req_ready``
      - setup to ``clk``, rise
-     - 90.8
-     - 90.8
+     - 137.0
+     - 137.0
      - 0.0
    * - East, cache and snoop
-     - ``cache_req_addr[44]``
-     - ``clk`` to output, rise
-     - 667.2
-     - 652.7
-     - +14.4
+     - ``cache_req_tag[0]``
+     - ``clk`` to output, fall
+     - 660.0
+     - 647.7
+     - +12.3
    * - North, load training and stores
      - ``st_wait_valid``
-     - setup to ``clk``, rise
-     - 118.6
-     - 118.6
+     - setup to ``clk``, fall
+     - 175.0
+     - 175.0
      - 0.0
    * - North, load training and stores
-     - ``st_rel_id[7]``
+     - ``st_wait_ready``
      - ``clk`` to output, rise
-     - 586.1
-     - 573.3
-     - +12.7
+     - 533.6
+     - 520.7
+     - +12.9
    * - South, APB and BIST
      - ``apb_paddr[3]``
-     - setup to ``pclk``, rise
-     - 455.4
-     - 455.4
+     - setup to ``pclk``, fall
+     - 446.6
+     - 446.6
      - 0.0
    * - South, APB and BIST
-     - ``apb_prdata[21]``
+     - ``apb_prdata[28]``
      - ``pclk`` to output, rise
-     - 304.9
-     - 290.9
+     - 298.8
+     - 284.8
      - +14.0
 
 The margin shrinks as the load grows, fastest on the long port nets of the store unit's outputs (``st_rel_valid``
@@ -482,7 +483,7 @@ hand:
   at their outlines and pins, and every macro timing, power and IR figure is an estimate.
 - LVS. The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and finds no short or
   open, but extracts no device.
-- DRC. The kit's deck runs over a sample of the die's windows (48 on run r24), and markers of the 16
+- DRC. The kit's deck runs over a sample of the die's windows (48 on run r25), and markers of the 16
   rules that stock blocks also break are not judged.
 - The timing models carry neither OCV nor clock uncertainty, as stated under Hand-off views.
 - Equivalence is proved with ``scan_en`` and ``test_mode`` low. The scan path is checked by ``scripts/scan_shift.py``,
@@ -499,7 +500,7 @@ every macro timing and power figure is an *estimate*.
 Release 1.1 hands off the views of run r21, built at commit 996b515 and signed off with SIGNOFF PASS, also under
 ``--release``. They replace release 1.0's in full. The outline, pins and pin order are unchanged, and the timing
 models, parasitics and netlist are those of run r21's final database. The README's table of targets gives the
-figures that these views rest on, and runs/release-r24.rst gives them beside release 1.2's.
+figures that these views rest on, and runs/release-r25.rst gives them beside release 1.2's.
 
 Release 1.0 reads 0x504D4801 in ID. Its BIST_STATUS holds ``bist_done`` in bit 0 and ``bist_fail`` in bit 1, as on
 the pins, and reads 0 in bits 2 to 10, so it does not name the failing macro. It also has a known fault (review
@@ -508,9 +509,8 @@ at the third and fourth rising ``clk`` edges after the release, for two ``clk`` 
 in reset again. A core that keeps the L2 TLB and store unit idle during the run, as the procedure requires, offers no
 transfer in those cycles.
 
-Release 1.2 hands off the views of run r24, made by ``make signoff`` from a clean checkout of commit b108001 and
-given SIGNOFF PASS, also under ``--release``. It rebuilds the block from synthesis with a new clock tree and the
-function of release 1.1, so its netlist, parasitics and timing models replace release 1.1's in full, with the same
-outline, pins and pin order. The clock-tree, scan, power, IR and timing-model figures in these notes are run r24's. One of the
-project's own bounds is missed: the idle clock-tree power (0.445 mW, *estimate*) is over its bound of 85% of
-release 1.1's (0.424 mW), while the idle ratio (13.7%) meets both its bound and the specification's 15%.
+Release 1.2 hands off the views of run r25, made by ``make signoff`` from a clean checkout of commit 27f2f89 and
+signed off with SIGNOFF PASS, also under ``--release``, with every one of the project's own checks passing. It
+rebuilds the block from synthesis with a new clock tree and the function of release 1.1, so its netlist, parasitics
+and timing models replace release 1.1's in full, with the same outline, pins and pin order. The clock-tree, scan,
+power, IR and timing-model figures in these notes are run r25's.

@@ -445,11 +445,12 @@ in clones of at most 72 flops within 60 um, each driving a BUFx4 beside every lo
 leaf gates beside their port registers, since a gate high in a balanced tree takes its clock early and its enable
 would miss.
 
-Above the gates a root buffer (BUFx12f) sits at the ``clk`` pin in the middle of the south edge. It drives one
-BUFx8 driver for each region of the floorplan, found from the macros: the west strip (left of the PB and SQ column),
-the selector (right of the PDC column's west edge and below it), the east port strip (right of that edge and above),
-the north band (above the stride banks) and the walker region between them. The drivers are fed over trunk wires on
-M5 to M7 with double spacing. Below each driver the region's sinks (whole gates, clones, macro gates and ungated
+Above the gates a root buffer (BUFx12f) sits at the ``clk`` pin in the middle of the south edge. It drives BUFx8
+region drivers, each over at most 16 sinks of one region of the floorplan, so that few of them run in idle. The
+regions are found from the macros: the west strip (left of the PB and SQ column), the selector (right of the PDC
+column's west edge and below it), the east port strip (right of that edge and above), the north band (above the
+stride banks) and the walker region between them. The drivers are fed over trunk wires on M5 to M7 with double
+spacing. Below each driver the region's sinks (whole gates, clones, macro gates and ungated
 registers) hang on up to four further levels of branch buffers (BUFx4) and leaves (BUFx4, up to 16 registers within
 30 um), grouped by location within the region. A region driver keeps its size however few sinks it has, because its
 input wire is long; any other buffer of three sinks or fewer is a BUFx4. A sink is balanced by the level that it taps, not by delay buffers:
@@ -466,7 +467,7 @@ from ICGx4 to ICGx5 (the same clock-pin load), and the last hold repair comes af
 changes after it. Global-route wires read TT slew at about 0.74 of this figure. Macro clock pins sit on the balanced tree with no deliberate skew: the PB read path needs none (section Timing
 budgets).
 
-.. list-table:: Insertion delay of the deepest path at SS, final database of run r24 (extracted wires, no OCV)
+.. list-table:: Insertion delay of the deepest path at SS, final database of run r25 (extracted wires, no OCV)
    :header-rows: 1
    :widths: 50 15 35
 
@@ -477,32 +478,32 @@ budgets).
      - 9
      - 9
    * - Root buffer BUFx12f
-     - 25
-     - 34
-   * - Trunk to the walker region's driver on M5 to M7
-     - 49
-     - 83
+     - 29
+     - 38
+   * - Trunk to a driver of the west region on M5 to M7
+     - 23
+     - 61
    * - Region driver BUFx8
-     - 65
-     - 148
+     - 68
+     - 129
    * - Branch buffer BUFx4 over first-level gates, with its input wire
-     - 77
-     - 225
-   * - Replay request gate ICGx4 (a whole gate), with its input wire
-     - 49
-     - 274
+     - 75
+     - 204
+   * - Gate of PB group 2, ICGx4 (a whole gate), with its input wire
+     - 40
+     - 244
    * - Gate branch buffer BUFx4
-     - 28
-     - 302
+     - 43
+     - 287
    * - Gate leaf buffer BUFx4 over its flops, with the wires to them
-     - 58
-     - 360
+     - 70
+     - 357
 
-The latest register is an index register of the replay queue at 360 ps, and the earliest a response register of
-the page-directory cache at 230 ps, so the spread is 130 ps. At the tree stage, on placement wires, the same tree
-read 382 ps and 124 ps. The bound for the release is 380 ps for the latest register and 150 ps for the spread. Port
+The latest register is a replacement-state register of PB group 2 at 357 ps, and the earliest a fill-data register
+of the lookup at 224 ps, so the spread is 133 ps. At the tree stage, on placement wires, the same tree read 383 ps
+and 121 ps. The bound for the release is 380 ps for the latest register and 150 ps for the spread. Port
 budgets count from the mean arrival of every register of the clock (section Timing budgets), and the port registers
-must lie within 55.6 ps of it: at the tree stage the farthest lay 50.3 ps from it at SS with OCV, and sign-off passes
+must lie within 55.6 ps of it: at the tree stage the farthest lay 49.9 ps from it at SS with OCV, and sign-off passes
 it on the final database. No delay buffer sits on a port register's clock.
 
 Scan
