@@ -21,7 +21,7 @@ export CELL_GDS = $(call cell_gds,$(PLACE_VT))
 
 # a stage reruns when its script, its settings or the content of its inputs change, never on dates alone
 settings = $(foreach name,$(sort $(filter $(addsuffix _%,$(1)),$(.VARIABLES))),$(name)=$($(name)))
-COMMON = PLATFORM_DIR=$(PLATFORM_DIR) MACROS=$(MACROS)
+COMMON = PLATFORM_DIR=$(PLATFORM_DIR) MACROS=$(MACROS) GRADE=$(GRADE)
 stamp = @mkdir -p $(@D) && scripts/stamp $@ "$(COMMON) $(call settings,$(1))" $(2)
 run_openroad = openroad -exit -no_init -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 || { tail -40 $(@D)/$(2).log; exit 1; }
 
@@ -56,14 +56,19 @@ check-floorplan: $(BUILD)/place/$(DESIGN_NAME).odb
 check-pins: $(BUILD)/final/$(DESIGN_NAME).odb
 	CHECK_DB=$< CHECK_PINS_ONLY=1 openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
+# both speed grades, each in a folder of its own since a run empties its folder
 early: $(BUILD)/place/$(DESIGN_NAME).odb
-	signoff run signoff/pmh.toml --early $< --out $(BUILD)/early
+	@status=0; \
+	signoff run signoff/pmh.toml --early $< --out $(BUILD)/early || status=1; \
+	signoff run signoff/pmh_1ghz.toml --early $< --out $(BUILD)/early_1ghz || status=1; \
+	exit $$status
 
 # from a clean checkout to GDS and views, then the sign-off command and the project's own checks; every check runs
 # even after one fails, and the target fails if any did
 signoff: final views
 	@status=0; \
 	signoff run signoff/pmh.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/pmh_1ghz.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_1ghz $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

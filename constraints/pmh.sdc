@@ -2,13 +2,24 @@ set mode [expr {[info exists ::MODE] ? $::MODE : $::env(MODE)}]
 if {$mode ni {func shift capture mbist}} {
   error "MODE is '$mode', not one of func, shift, capture, mbist"
 }
+set grade [expr {[info exists ::GRADE] ? $::GRADE : $::env(GRADE)}]
 set_units -time ps -capacitance fF
+
+# speed grades: the clk period and the port delays that the core sets for each, in ps
+set grades {
+  900mhz {clk 1111 l2t 450 cache 600 load 500}
+  1ghz {clk 1000 l2t 405 cache 540 load 450}
+}
+if {![dict exists $grades $grade]} {
+  error "GRADE is '$grade', not one of [dict keys $grades]"
+}
+set budget [dict get $grades $grade]
 
 # clocks
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1111
+  set clk_period [dict get $budget clk]
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -49,26 +60,26 @@ set pclk_edge [at_mean_arrival pclk]
 set inputs [get_ports {l2t_req_valid l2t_req_data[*] l2t_fill_ready}]
 set outputs [get_ports {l2t_req_ready l2t_fill_valid l2t_fill_data[*]}]
 set_input_delay {*}$clk_edge -min 0 $inputs
-set_input_delay {*}$clk_edge -max 450 $inputs
+set_input_delay {*}$clk_edge -max [dict get $budget l2t] $inputs
 set_output_delay {*}$clk_edge -min 0 $outputs
-set_output_delay {*}$clk_edge -max 450 $outputs
+set_output_delay {*}$clk_edge -max [dict get $budget l2t] $outputs
 
 # cache and snoop, east
 set inputs [get_ports {cache_req_ready cache_rsp_valid cache_rsp_tag[*] cache_rsp_data[*] snoop_valid snoop_addr[*]}]
 set outputs [get_ports {cache_req_valid cache_req_addr[*] cache_req_op[*] cache_req_word[*] cache_req_tag[*]
   cache_req_wdata[*] snoop_rsp_valid snoop_rsp_retry}]
 set_input_delay {*}$clk_edge -min 0 $inputs
-set_input_delay {*}$clk_edge -max 600 $inputs
+set_input_delay {*}$clk_edge -max [dict get $budget cache] $inputs
 set_output_delay {*}$clk_edge -min 0 $outputs
-set_output_delay {*}$clk_edge -max 600 $outputs
+set_output_delay {*}$clk_edge -max [dict get $budget cache] $outputs
 
 # load training and store wait, north
 set inputs [get_ports {ld_valid ld_pc[*] ld_vpn[*] st_wait_valid st_wait_id[*] st_wait_vpn[*] st_rel_ready}]
 set outputs [get_ports {st_wait_ready st_rel_valid st_rel_id[*] st_rel_fault}]
 set_input_delay {*}$clk_edge -min 0 $inputs
-set_input_delay {*}$clk_edge -max 500 $inputs
+set_input_delay {*}$clk_edge -max [dict get $budget load] $inputs
 set_output_delay {*}$clk_edge -min 0 $outputs
-set_output_delay {*}$clk_edge -max 500 $outputs
+set_output_delay {*}$clk_edge -max [dict get $budget load] $outputs
 
 # apb and bist status, south
 set inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -102,14 +113,14 @@ if {$mode ne "shift"} {
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
 set_input_delay {*}$pclk_edge 0 [get_ports presetn]
 # both reset pins assert asynchronously, so the assertion is bounded rather than timed to a clock
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 1111
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] [dict get $budget clk]
 # the release is retimed by each reset synchronizer, and the scan bypass holds the pin steady through capture
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
 foreach {from to} {clk pclk pclk clk} {
   # the clocks are asynchronous and every crossing goes through pmh_sync with its data held, so one clk period bounds it
-  set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] 1111
+  set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] [dict get $budget clk]
   # a synchronizer's first stage has no hold relation to the other clock
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }

@@ -3,6 +3,9 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export DESIGN_NAME = pmh_top
 # the release run's thread count: a run repeats exactly only at the same count
 export THREADS ?= 10
+# every stage implements and repairs at the faster grade, whose setup checks are all tighter; sign-off also reads
+# the 900 MHz grade on the final database
+export GRADE = 1ghz
 
 # libraries
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -18,8 +21,8 @@ cell_gds = $(foreach vt,$(1),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 
 # synth
 export SYNTH_VT = R L
-# abc aims below the 1111 ps period, leaving room for wires and the 5% derate
-export SYNTH_DELAY_PS = 950
+# abc aims below the 1000 ps period, leaving room for wires and the 5% derate
+export SYNTH_DELAY_PS = 855
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 export SYNTH_DRIVER = BUFx2_ASAP7_75t_R
 export SYNTH_LOAD_FF = 3.9
@@ -140,7 +143,7 @@ export GRT_CAP_MARGIN = 15
 export GRT_SETUP_MARGIN = 25.0
 export GRT_HOLD_MARGIN = 5.0
 # detailed routing starts only with setup within 5% of the period at global route
-export GRT_START_WNS_PS = 55
+export GRT_START_WNS_PS = 50
 # um that legalization may move a repair buffer, as far as after the tree
 export GRT_MAX_DISPLACEMENT = 60 60
 # the router stops after its regular passes, since its stubborn-tile passes grew to 39 GB here

@@ -13,22 +13,22 @@ gds = "$build/final/pmh_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pmh.sdc"]
-vars = { MODE = "func" }
+vars = { MODE = "func", GRADE = "900mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pmh.sdc"]
-vars = { MODE = "shift" }
+vars = { MODE = "shift", GRADE = "900mhz" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/pmh.sdc"]
-vars = { MODE = "capture" }
+vars = { MODE = "capture", GRADE = "900mhz" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/pmh.sdc"]
-vars = { MODE = "mbist" }
+vars = { MODE = "mbist", GRADE = "900mhz" }
 
 [[macro]]
 name = "fakeram7_64x256"
