@@ -40,7 +40,7 @@ if {[info exists ::env(CORNER)]} {
   # constraints as read, with each port budget tied to the register nearest the mean clock arrival
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  set sdc_view $view_dir/${design}_$::env(MODE).sdc
+  set sdc_view $view_dir/${design}_$::env(MODE)_$::env(GRADE).sdc
   write_sdc -no_timestamp $sdc_view
 
   # write_sdc gives every value in the session's ps and fF but leaves out set_units, which a reader then needs
