@@ -91,8 +91,11 @@ estimate_parasitics -placement
 # legalization moves the first round's hold buffers up to 36 um and their nets are routed again, which took the
 # fast corner from +5.0 to -4.0 ps in run r10, and an upsized clock driver moves hold on every register below it,
 # so hold is read and repaired once more on the new routes, after the last change to a clock cell
+# setup is repaired first in this round, since the rerouted repair nets took it from +10.8 ps at the repair to
+# -16.5 ps at 1.0 GHz (trial A)
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
 tee -variable rerouted_again [list global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt -verbose]
