@@ -75,7 +75,7 @@ signoff: final views
 own-checks: check-floorplan check-pins check-cells scan-shift reset-xcheck power ir clock-tree
 
 check-cells: $(BUILD)/final/$(DESIGN_NAME).odb
-	DATABASE=$< openroad -exit -no_init scripts/check_cells.tcl
+	DATABASE=$< openroad -exit -no_init -threads 1 scripts/check_cells.tcl
 
 scan-shift: $(BUILD)/final/$(DESIGN_NAME).odb
 	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN_NAME).v
@@ -84,32 +84,43 @@ reset-xcheck: $(BUILD)/final/$(DESIGN_NAME).odb
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py $(BUILD)/final/$(DESIGN_NAME).v
 
-# standard-cell power of three workloads with the idle and partial-load ratios and the clock-tree power bounds, then the
-# IR map at 1.25 times
+# standard-cell power of three workloads at each speed grade, in a folder a grade, with the ratios, leakage and the
+# clock-tree power bounds, then the IR map at 1.25 times
 power: $(BUILD)/final/$(DESIGN_NAME).odb | $(TYPICAL_LIBS)
-	python3 scripts/power.py $(BUILD)
+	@status=0; \
+	GRADE=900mhz POWER_OUT=$(BUILD)/power python3 scripts/power.py $(BUILD) || status=1; \
+	GRADE=1ghz POWER_OUT=$(BUILD)/power_1ghz python3 scripts/power.py $(BUILD) || status=1; \
+	exit $$status
 
 # the IR map reads the power run's tables, so it follows power in own-checks, and runs even when a power ratio fails
 # the picture is drawn even when the drop fails, from the map that ir.py has written by then
 ir: $(BUILD)/final/$(DESIGN_NAME).odb
-	@status=0; python3 scripts/ir.py $(BUILD) || status=1; \
-	python3 scripts/ir_png.py $(BUILD) $(BUILD)/ir/ir_drop.png $(if $(RUN),--run $(RUN)) || status=1; \
+	@status=0; \
+	export GRADE=900mhz POWER_OUT=$(BUILD)/power IR_OUT=$(BUILD)/ir; \
+	python3 scripts/ir.py $(BUILD) || status=1; \
+	python3 scripts/ir_png.py $(BUILD) $$IR_OUT/ir_drop.png $(if $(RUN),--run $(RUN)) || status=1; \
+	export GRADE=1ghz POWER_OUT=$(BUILD)/power_1ghz IR_OUT=$(BUILD)/ir_1ghz; \
+	python3 scripts/ir.py $(BUILD) || status=1; \
+	python3 scripts/ir_png.py $(BUILD) $$IR_OUT/ir_drop.png $(if $(RUN),--run $(RUN)) || status=1; \
 	exit $$status
 
 # the final clock tree at SS and FF, held against the timing models' clock latency and the clock-tree bounds
+# the tree does not depend on the grade, which chooses only the power run that its share is taken from
 clock-tree: $(BUILD)/final/$(DESIGN_NAME).odb views
 	@mkdir -p $(BUILD)/records
-	MODE=func CLOCK_TREE_REPORT=$(BUILD)/records/clock_tree.txt openroad -exit -no_init -threads 1 \
-	  scripts/clock_tree.tcl > $(BUILD)/records/clock_tree.log 2>&1 || { tail -20 $(BUILD)/records/clock_tree.log; exit 1; }
+	GRADE=1ghz POWER_OUT=$(BUILD)/power_1ghz MODE=func CLOCK_TREE_REPORT=$(BUILD)/records/clock_tree.txt \
+	  openroad -exit -no_init -threads 1 scripts/clock_tree.tcl > $(BUILD)/records/clock_tree.log 2>&1 || \
+	  { tail -20 $(BUILD)/records/clock_tree.log; exit 1; }
 	@cat $(BUILD)/records/clock_tree.txt
 
 # a clock-tree trial on the tree that the cts stage last wrote, with placement parasitics, summed up in one line
-# it reruns no stage, so that a trial can run beside the flow
+# it reruns no stage, so that a trial can run beside the flow, and it is judged at the grade that the flow implements
 TRIAL = $(BUILD)/trial
 
 .PHONY: tree-trial
 tree-trial: | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	@mkdir -p $(TRIAL) && rm -f $(TRIAL)/clock_tree.txt $(TRIAL)/power/power.txt; status=0; \
+	export GRADE=$(GRADE); \
 	CLOCK_TREE_STAGE=cts MODE=func CLOCK_TREE_REPORT=$(TRIAL)/clock_tree.txt openroad -exit -no_init -threads 1 \
 	  scripts/clock_tree.tcl > $(TRIAL)/clock_tree.log 2>&1 || status=1; \
 	POWER_STAGE=cts POWER_OUT=$(TRIAL)/power python3 scripts/power.py $(BUILD) > $(TRIAL)/power.log 2>&1 || status=1; \

@@ -34,6 +34,9 @@ set trial [expr {$stage eq "cts"}]
 set corners [setting CLOCK_TREE_CORNERS [expr {$trial ? "slow fast typical" : "slow fast"}]]
 set clocks [setting CLOCK_TREE_CLOCKS "clk pclk"]
 set ::env(MODE) [setting MODE func]
+if {[setting GRADE ""] eq ""} {
+  fail "GRADE is not set, and the constraints take the speed grade from it"
+}
 set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME ""] platforms asap7]]
 set corner_labels {slow SS fast FF typical TT}
 foreach corner $corners {
@@ -54,7 +57,7 @@ foreach line [split [read_text $bounds_file] \n] {
   }
   dict set bounds $table $key [expr {$number ne "" ? $number : $text}]
 }
-foreach name {insertion skew} {
+foreach name {insertion skew port_spread} {
   if {![dict exists $bounds clock_tree.$name bound_ps]
       || ![string is double -strict [dict get $bounds clock_tree.$name bound_ps]]} {
     fail "$bounds_file gives no bound_ps in \[clock_tree.$name\]"
@@ -66,9 +69,10 @@ foreach name {insertion skew} {
   }
 }
 
-# walk-storm power by group, which a trial does without
+# walk-storm power by group at the same grade, which a trial does without
 if {!$trial} {
-  set power_report $build/power/walk_storm.rpt
+  set power_dir [setting POWER_OUT $build/power]
+  set power_report $power_dir/walk_storm.rpt
   set text [read_text $power_report]
   foreach group {Clock} {
     if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+(\[\\d.\]+)%" $text -> watts($group) percent($group)] ||
@@ -76,13 +80,16 @@ if {!$trial} {
       fail "$power_report has no $group group"
     }
   }
-  set text [read_text $build/power/walk_storm.txt]
+  set text [read_text $power_dir/walk_storm.txt]
   if {![regexp -line {^database (\S+) ([0-9a-f]{64})$} $text -> power_database power_hash]} {
-    fail "$build/power/walk_storm.txt names no database"
+    fail "$power_dir/walk_storm.txt names no database"
+  }
+  if {![regexp -line {^grade (\S+)$} $text -> power_grade] || $power_grade ne $::env(GRADE)} {
+    fail "$power_dir/walk_storm.txt is not of grade $::env(GRADE)"
   }
   foreach figure {cell_mw total_mw} {
     if {![regexp -line "^$figure (\\S+)$" $text -> power($figure)] || ![string is double -strict $power($figure)]} {
-      fail "$build/power/walk_storm.txt gives no $figure"
+      fail "$power_dir/walk_storm.txt gives no $figure"
     }
   }
 }
@@ -285,7 +292,8 @@ if {!$trial} {
   }
 }
 
-# least and greatest arrival of the active edge at the sinks in ps, by corner and by kind of sink
+# least and greatest arrival of the active edge at the sinks in ps, by corner and by kind of sink, and the middle of
+# each register's early and late arrival
 proc insertion {clock} {
   set found {}
   dict for {name sink} $::sinks($clock) {
@@ -309,6 +317,9 @@ proc insertion {clock} {
       }
       set early [tcl::mathfunc::min {*}[dict get $times $corner,min]]
       set late [tcl::mathfunc::max {*}[dict get $times $corner,max]]
+      if {$kind eq "register"} {
+        dict set found $corner middle $name [expr {($early + $late) / 2}]
+      }
       foreach group [list $kind all] {
         if {![dict exists $found $corner $group]} {
           dict set found $corner $group [list $early $name $late $name]
@@ -330,6 +341,67 @@ proc insertion {clock} {
 foreach clock $clocks {
   set ocv($clock) [insertion $clock]
 }
+
+# port registers of a trial, those that the constraints time from a data input or to an output, against the mean clk
+# arrival of all registers at SS with ocv
+if {$trial && "clk" in $clocks && "slow" in $corners} {
+  set port_pins {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$end is_check] && ![$end is_path_delay]} {
+      dict set port_pins [get_full_name [[$end target_clk_path] pin]] 1
+    }
+  }
+  set outputs {}
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end is_output_delay]} {
+      lappend outputs [$end pin]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    dict set port_pins [get_full_name $pin] 1
+  }
+  set middles [dict get $ocv(clk) slow middle]
+
+  # a buffer or inverter that clocks one port register alone delays it against the tree, whatever its name, so each
+  # is listed for the record to give its reason
+  set delay_buffers {}
+  foreach name [dict keys $port_pins] {
+    if {![dict exists $middles $name]} continue
+    set pin [sta::find_pin $name]
+    while {[$pin net] ne "NULL"} {
+      set loads 0
+      set driver NULL
+      set pins [[$pin net] pin_iterator]
+      while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_load]} {
+          incr loads
+        } elseif {[$other is_driver]} {
+          set driver $other
+        }
+      }
+      $pins finish
+      if {$loads != 1 || $driver eq "NULL" || [$driver is_top_level_port]} break
+      set cell [[$driver instance] liberty_cell]
+      if {![$cell is_buffer] && ![$cell is_inverter]} break
+      lappend delay_buffers "[get_full_name [$driver instance]] ([$cell name]) before $name"
+      set pin [lindex [get_pins -of_objects [$driver instance] -filter "direction == input"] 0]
+    }
+  }
+
+  set mean [expr {[tcl::mathop::+ {*}[dict values $middles]] / [dict size $middles]}]
+  set port_registers 0
+  set port_spread {0.0 none 0.0}
+  dict for {name middle} $middles {
+    if {![dict exists $port_pins $name]} continue
+    incr port_registers
+    if {abs($middle - $mean) > [lindex $port_spread 0]} {
+      set port_spread [list [expr {abs($middle - $mean)}] $name $middle]
+    }
+  }
+}
+
 foreach corner $corners {
   # this release of report_clock_skew breaks on -clocks, so every clock is reported
   tee -quiet -variable text [list report_clock_skew -setup -scenes $corner]
@@ -399,7 +471,7 @@ if {!$trial} {
 
 # report
 set lines {}
-lappend lines "clock tree of $design in mode $::env(MODE), $database with $spef"
+lappend lines "clock tree of $design in mode $::env(MODE) at $::env(GRADE), $database with $spef"
 lappend lines "insertion delay in ps: propagated arrival of the active edge at register and macro clock pins, with the"
 lappend lines "board driver of the constraints and without ocv derate, or with it where marked ocv (early least, late greatest)"
 set rows {}
@@ -478,7 +550,7 @@ if {$trial} {
     "need a final power run and the views"
 } else {
   set clock_mw [expr {$watts(Clock) * 1e3}]
-  set line [format "walk-storm power: clock tree %.2f mW, %.1f%% of the standard cells (%.3f mW) and %.1f%% of the total (%.3f mW)" \
+  set line [format "walk-storm power at $::env(GRADE): clock tree %.2f mW, %.1f%% of the standard cells (%.3f mW) and %.1f%% of the total (%.3f mW)" \
     $clock_mw [expr {100.0 * $clock_mw / $power(cell_mw)}] $power(cell_mw) [expr {100.0 * $clock_mw / $power(total_mw)}] \
     $power(total_mw)]
   if {$power_hash ne [lindex [exec sha256sum $database] 0]} {
@@ -531,6 +603,13 @@ if {$trial} {
   lappend lines "worst register clock-pin slew in ps: [join $parts {, }]"
   lappend lines [format "worst slack in ps: setup SS %.1f and hold FF %.1f in mode %s, hold SS %.1f in mode shift" \
     $setup_slow $hold_fast $::env(MODE) $shift_hold_slow]
+  lassign $port_spread spread farthest arrival
+  lappend lines [format "clk port registers at SS with ocv: %d, mean arrival of all registers %.1f ps, farthest %s at\
+    %.1f ps" $port_registers $mean $farthest $arrival]
+  lappend lines "clk buffers that clock one port register alone: [llength $delay_buffers]"
+  foreach buffer $delay_buffers {
+    lappend lines "  buffer $buffer"
+  }
 }
 
 # bounds on clk at SS, board driver included
@@ -541,15 +620,16 @@ lassign [dict get $nominal(clk) slow all] - - greatest
 lassign [dict get $nominal(clk) slow register] register_least - register_greatest
 set figures [list insertion "clk SS insertion greatest" $greatest \
   skew "clk SS register skew" [expr {$register_greatest - $register_least}]]
+if {$trial} {
+  lappend figures port_spread "clk SS port register spread from the mean" $spread
+}
 set exceeded 0
 foreach {name label figure} $figures {
   set entry [dict merge {baseline_ps "" baseline_run ""} [dict get $bounds clock_tree.$name]]
   set bound [dict get $entry bound_ps]
-  set line [format "%s %.1f ps (bound %s ps, " $label $figure $bound]
-  if {[dict get $entry baseline_ps] eq ""} {
-    append line "no baseline given"
-  } else {
-    append line "baseline [dict get $entry baseline_ps] ps from [dict get $entry baseline_run]"
+  set line [format "%s %.1f ps (bound %s ps" $label $figure $bound]
+  if {[dict get $entry baseline_ps] ne ""} {
+    append line ", baseline [dict get $entry baseline_ps] ps from [dict get $entry baseline_run]"
   }
   append line [expr {$figure <= $bound ? ") ok" : ") FAIL"}]
   lappend lines $line
@@ -558,9 +638,9 @@ foreach {name label figure} $figures {
   }
 }
 if {$trial} {
-  lappend lines [format "trial clock: buffers %d, gates %d, insertion %.1f ps, skew %.1f ps" \
+  lappend lines [format "trial clock: buffers %d, gates %d, insertion %.1f ps, skew %.1f ps, port registers %.1f ps" \
     [tcl::mathop::+ {*}[dict values $buffers(clk)]] [tcl::mathop::+ {*}[dict values $gates(clk)]] $greatest \
-    [expr {$register_greatest - $register_least}]]
+    [expr {$register_greatest - $register_least}] $spread]
   set leaf [lmap corner {slow typical} {
     if {$corner ni $corners} continue
     format "%s %.1f ps" [dict get $corner_labels $corner] [lindex $slew($corner) 0]

@@ -39,7 +39,7 @@ def absolute(path):
     return path if path.is_absolute() else ROOT / path
 
 
-def loads(power, out):
+def loads(power, out, grade):
     table = power / "walk_storm.instances.tsv"
     summary = power / "walk_storm.txt"
     for path in (table, summary):
@@ -47,16 +47,21 @@ def loads(power, out):
             raise Failure(f"{path} does not exist: run scripts/power.py first")
     duty = {}
     database = None
+    figures = {}
     for line in summary.read_text().splitlines():
         fields = line.split()
         if fields[0] == "macro":
             duty[fields[1]] = float(fields[4])
+        elif fields[0] in ("grade", "clk_period_ns"):
+            figures[fields[0]] = fields[1]
         elif fields[0] == "database":
             database = Path(fields[1])
             if not database.exists() or hashlib.sha256(database.read_bytes()).hexdigest() != fields[2]:
                 raise Failure(f"{database} has changed since the power run")
     if database is None:
         raise Failure(f"{summary} names no database")
+    if figures.get("grade") != grade or "clk_period_ns" not in figures:
+        raise Failure(f"{summary} is of grade {figures.get('grade', 'not given')}, not {grade}")
     adders = tomllib.loads((ROOT / "signoff/pmh.limits.toml").read_text())["power"]["macro_mw"]
 
     # cells at their walk-storm power, macros at the specification's figure in place of their Liberty power
@@ -80,7 +85,7 @@ def loads(power, out):
     if not rows or cell_watts <= 0.0:
         raise Failure(f"{table} holds no power")
     (out / "loads.tsv").write_text("".join(rows))
-    return database, cell_watts, macro_watts, enabled, len(duty)
+    return database, cell_watts, macro_watts, enabled, len(duty), float(figures["clk_period_ns"])
 
 
 def sources(path, out):
@@ -150,6 +155,9 @@ def drop_map(out):
 
 def main():
     build = absolute(sys.argv[1] if len(sys.argv) > 1 else os.environ.get("BUILD", "build/pmh"))
+    grade = os.environ.get("GRADE", "")
+    if not grade:
+        raise Failure("GRADE is not set; the power run of that grade gives the loads")
     out = absolute(os.environ.get("IR_OUT", build / "ir"))
     power = absolute(os.environ.get("POWER_OUT", build / "power"))
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ["FLOW_HOME"]) / "platforms/asap7"))
@@ -157,7 +165,7 @@ def main():
     started = time.time()
 
     # the database and the loads are those of the power run's walk_storm activity
-    odb, cell_watts, macro_watts, enabled, macros = loads(power, out)
+    odb, cell_watts, macro_watts, enabled, macros, period = loads(power, out, grade)
     mark = "" if odb == build / "final" / f"{DESIGN}.odb" else " (estimate)"
     source_file = absolute(build / "pdn/sources.toml")
     points = sources(source_file, out)
@@ -172,6 +180,7 @@ def main():
 
     load = (cell_watts + macro_watts) * SCALE
     lines = [f"database {odb}",
+             f"grade {grade}, clk period {period:.3f} ns in the walk_storm power run of {power}",
              f"load {load * 1e3:.2f} mW: {SCALE} x (cells {cell_watts * 1e3:.2f} mW at walk_storm, "
              f"macros {macro_watts * 1e3:.2f} mW with {enabled} of {macros} enabled)",
              f"sources {points['VDD']} VDD and {points['VSS']} VSS points from {source_file}", ""]

@@ -79,12 +79,16 @@ def read_solver(path):
 
 
 def read_load(path):
+    period = None
     for line in lines_of(path):
+        match = re.match(r"grade \S+, clk period ([0-9.]+) ns", line)
+        if match:
+            period = match.group(1)
         match = re.match(r"load ([0-9.]+) mW: [0-9.]+ x \(cells ([0-9.]+) mW .*, macros ([0-9.]+) mW with (\d+) of (\d+) "
                          r"enabled\)", line)
-        if match:
-            return match.group(1), match.group(2), match.group(3), f"{match.group(4)} of {match.group(5)}"
-    raise Failure(f"{path} has no load line")
+        if match and period:
+            return match.group(1), match.group(2), match.group(3), f"{match.group(4)} of {match.group(5)}", period
+    raise Failure(f"{path} has no clk period and load lines")
 
 
 def read_bumps(path):
@@ -332,9 +336,10 @@ def main():
     output = absolute(arguments.output)
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7"))
 
-    bins = read_map(build / "ir/ir_map.csv")
-    solver = read_solver(build / "ir/ir.txt")
-    load = read_load(build / "ir/ir_summary.txt")
+    folder = absolute(os.environ.get("IR_OUT", build / "ir"))
+    bins = read_map(folder / "ir_map.csv")
+    solver = read_solver(folder / "ir.txt")
+    load = read_load(folder / "ir_summary.txt")
     bumps = read_bumps(absolute(build / "pdn/sources.toml"))
     die, macros, keepout = read_def(build / f"final/{DESIGN}.def", platform / "lef")
     names = short_names([name for name, box in macros])
@@ -465,9 +470,9 @@ def main():
     # title
     full_width = 2 * die_width + PANEL_GAP
     run = f", run {arguments.run}" if arguments.run else ""
-    total, cells, sram, enabled = load
-    canvas.text(bold, f"Static IR drop at {SCALE} x walk-storm power, {total} mW at {SUPPLY} V{run}",
-                0.0, die_height + 19.0, 5.6)
+    total, cells, sram, enabled, period = load
+    canvas.text(bold, f"Static IR drop at {SCALE} x walk-storm power (clk {period} ns), {total} mW{run}",
+                0.0, die_height + 19.0, 5.2)
     canvas.text(ink, f"Estimate (typical-only SRAM power): {SCALE} x (cells {cells} mW, macros {sram} mW with {enabled} "
                 f"enabled)", 0.0, die_height + 12.0, 4.2)
 

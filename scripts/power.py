@@ -16,16 +16,19 @@ ROOT = Path(__file__).resolve().parent.parent
 DESIGN = "pmh_top"
 DESIGN_JSON = os.environ.get("DESIGN_JSON", "design.json")
 WORKLOADS = ("walk_storm", "partial_load", "idle")
-RATIO_LIMITS = {"idle": 0.15, "partial_load": 0.40}
+PERIODS_NS = {"900mhz": 1.111, "1ghz": 1.0}
+# leakage does not scale with the clock, so the 900 MHz grade reads the higher idle ratio and takes the tighter limit
+IDLE_LIMITS = {"900mhz": 0.145, "1ghz": 0.15}
+PARTIAL_LIMIT = 0.40
+LEAKAGE_LIMIT_UW = 97.0
+# the clock-tree baselines were measured at 900 MHz, so the other grade's tree power is reported without a bound
+CLOCK_BOUND_GRADE = "900mhz"
 MIN_ANNOTATED = 0.90
 DISABLED_MACRO_MW = 0.3
 THREADS = 3
 ROUTED_STAGES = ("route", "eco")
 BOUNDS = Path(os.environ.get("CLOCK_BOUNDS", ROOT / "scripts/clock_bounds.toml"))
 TREE_STAGE = "cts"
-# the idle ratio at the tree stage read about 2 points below the final figure in runs r10, r12 and r13, whose clock
-# nets were estimated without wires; with them, run r23's tree stage read 13.90% against 13.41% final, so no offset
-TREE_STAGE_IDLE_OFFSET = 0.0
 SCOPE = "power_trace/tb/dut"
 ICG_MODEL = """module {name} (input ENA, input SE, input CLK, output GCLK);
   reg enable;
@@ -47,6 +50,13 @@ def run(command, log, env=None, cwd=ROOT):
         raise Failure(f"{command[0]} failed ({log}):\n" + "\n".join(tail))
 
 
+# POWER_IDLE_LIMIT, POWER_PARTIAL_LIMIT and POWER_LEAKAGE_LIMIT_UW tighten a bound, never loosen it, so that a
+# check can be seen to fail on a run that meets it
+def tightened(variable, bound):
+    value = os.environ.get(variable, "")
+    return min(float(value), bound) if value else bound
+
+
 def openroad(script, log, settings):
     env = dict(os.environ, **settings)
     run(["openroad", "-exit", "-no_init", "-threads", "1", str(script)], log, env)
@@ -60,7 +70,7 @@ def config_value(name):
     return found.group(1).strip()
 
 
-def settings(build, out):
+def settings(build, grade):
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ["FLOW_HOME"]) / "platforms/asap7"))
     cell_libs = sorted(glob.glob(str(build / "lib/*_TT_nldm_*.lib")))
     if not cell_libs:
@@ -72,6 +82,7 @@ def settings(build, out):
         "SDC_FILE": str(ROOT / design["flow"]["sdc"][0]),
         "POWER_LIBS": " ".join(cell_libs + macro_libs),
         "POWER_SCOPE": SCOPE,
+        "GRADE": grade,
     }, cell_libs, design
 
 
@@ -170,22 +181,34 @@ def build_bench(netlist, models, design, sim):
     return binary
 
 
-def simulate(binary, workload, out):
-    trace = out / f"{workload}.full.vcd"
-    log = out / f"{workload}.sim.log"
-    run([str(binary), f"+test={workload}", f"+trace={trace}"], log)
-    text = log.read_text(errors="replace")
-    if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
-        raise Failure(f"{workload}: the bench did not pass on the netlist ({log})")
-    marks = dict(re.findall(r"^POWER (\w+) (\S+)$", text, re.M))
-    if not {"window_start_ns", "window_end_ns", "window_requests"} <= marks.keys():
+def window_marks(workload, log):
+    if not log.exists():
+        raise Failure(f"{workload}: no simulation log {log}, so the clk period of its trace is not known")
+    marks = dict(re.findall(r"^POWER (\w+) (\S+)$", log.read_text(errors="replace"), re.M))
+    if not {"window_start_ns", "window_end_ns", "window_cycles", "window_requests"} <= marks.keys():
         raise Failure(f"{workload}: no window marks in {log}")
     requests = int(marks["window_requests"])
     if (workload == "idle") != (requests == 0):
         raise Failure(f"{workload}: {requests} requests accepted in the window")
 
+    # the window opens and closes on a rising clk edge, so it gives the period that the bench ran at
+    start = float(marks["window_start_ns"])
+    end = float(marks["window_end_ns"])
+    period = (end - start) / int(marks["window_cycles"])
+    return start, end, requests, int(marks.get("window_offered", 0)), period
+
+
+def simulate(binary, workload, out, period):
+    trace = out / f"{workload}.full.vcd"
+    log = out / f"{workload}.sim.log"
+    run([str(binary), f"+test={workload}", f"+trace={trace}", f"+period_ns={period}"], log)
+    text = log.read_text(errors="replace")
+    if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
+        raise Failure(f"{workload}: the bench did not pass on the netlist ({log})")
+    marks = window_marks(workload, log)
+
     # the trace runs on to the end of the bench, so it is cut at the end of the window
-    end_ps = round(float(marks["window_end_ns"]) * 1000)
+    end_ps = round(marks[1] * 1000)
     window = out / f"{workload}.vcd"
     with open(trace) as source, open(window, "w") as target:
         for line in source:
@@ -194,8 +217,7 @@ def simulate(binary, workload, out):
             target.write(line)
         target.write(f"#{end_ps}\n")
     trace.unlink()
-    offered = int(marks.get("window_offered", 0))
-    return float(marks["window_start_ns"]), float(marks["window_end_ns"]), requests, offered
+    return marks
 
 
 def analyse(workload, odb, spef, out, common):
@@ -210,7 +232,7 @@ def analyse(workload, odb, spef, out, common):
     figures = {"pins": {}, "macros": []}
     for line in Path(f"{prefix}.txt").read_text().splitlines():
         fields = line.split()
-        if fields[0] == "database":
+        if fields[0] in ("database", "grade"):
             continue
         if fields[0] == "pins":
             figures["pins"][fields[1]] = int(fields[2])
@@ -226,6 +248,10 @@ def analyse(workload, odb, spef, out, common):
 def main():
     build = Path(sys.argv[1] if len(sys.argv) > 1 else os.environ.get("BUILD", "build/pmh"))
     build = build if build.is_absolute() else ROOT / build
+    grade = os.environ.get("GRADE", "")
+    if grade not in PERIODS_NS:
+        raise Failure(f"GRADE is '{grade}', not one of {', '.join(PERIODS_NS)}")
+    period = PERIODS_NS[grade]
     out = Path(os.environ.get("POWER_OUT", build / "power"))
     out = out if out.is_absolute() else ROOT / out
     stage = os.environ.get("POWER_STAGE", "final")
@@ -235,7 +261,7 @@ def main():
     started = time.time()
     failures = []
 
-    common, cell_libs, design = settings(build, out)
+    common, cell_libs, design = settings(build, grade)
     odb, netlist, spef = views(build, out, stage, common, reuse=not simulate_runs)
     windows = {}
     if simulate_runs:
@@ -243,12 +269,15 @@ def main():
         sim.mkdir(exist_ok=True)
         binary = build_bench(netlist, cell_models(netlist, cell_libs, sim), design, sim)
         with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
-            jobs = {workload: pool.submit(simulate, binary, workload, out) for workload in WORKLOADS}
-        for workload, job in jobs.items():
-            try:
-                windows[workload] = job.result()
-            except Failure as failure:
-                failures.append(str(failure))
+            jobs = {workload: pool.submit(simulate, binary, workload, out, period) for workload in WORKLOADS}
+    for workload in WORKLOADS:
+        try:
+            if simulate_runs:
+                windows[workload] = jobs[workload].result()
+            else:
+                windows[workload] = window_marks(workload, out / f"{workload}.sim.log")
+        except Failure as failure:
+            failures.append(str(failure))
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
@@ -266,22 +295,29 @@ def main():
     lines = [f"netlist {netlist}", f"parasitics {spef}{source}"]
     if simulate_runs:
         lines.append(f"bench {design['bench']['top']} of {DESIGN_JSON}")
+    given = f"given to every workload as +period_ns={period}" if simulate_runs else "traces of an earlier run"
+    lines.append(f"grade {grade}, clk period {period} ns, {given}")
     lines.append("")
     lines.append(f"{'workload':14} {'cell mW':>9} {'internal':>9} {'switching':>9} {'leakage':>9} "
-                 f"{'annotated':>9} {'window ns':>19} {'lookups':>8} {'offered':>8}")
+                 f"{'annotated':>9} {'window ns':>19} {'lookups':>8} {'offered':>8} {'clk ns':>7}")
     for workload in WORKLOADS:
         if workload not in results:
             lines.append(f"{workload:14} not measured")
             continue
         figures = results[workload]
         window = windows.get(workload)
-        span = f"{window[0]:.1f}-{window[1]:.1f}" if window else "earlier run"
-        counts = f"{window[2]:8} {window[3]:8}" if window else ""
+        span = f"{window[0]:.1f}-{window[1]:.1f}" if window else "not known"
+        counts = f"{window[2]:8} {window[3]:8} {window[4]:7.3f}" if window else ""
         lines.append(f"{workload:14} {figures['cell_mw']:9.3f} {figures['cell_internal_mw']:9.3f} "
                      f"{figures['cell_switching_mw']:9.3f} {figures['cell_leakage_mw']:9.4f} "
                      f"{figures['annotated']:9.1%} {span:>19} {counts}")
         if figures["annotated"] < MIN_ANNOTATED:
             failures.append(f"{workload}: {figures['annotated']:.1%} of pins annotated, under {MIN_ANNOTATED:.0%}")
+        if window and abs(window[4] - period) > 0.0005:
+            failures.append(f"{workload}: clk ran at {window[4]:.4f} ns, not the {period} ns of {grade}")
+        if abs(figures["clk_period_ns"] - period) > 0.0005:
+            failures.append(f"{workload}: the constraints give clk {figures['clk_period_ns']:.4f} ns at {grade}, "
+                            f"not {period} ns")
     lines.append("")
 
     # split of each workload, macros at their Liberty power and as the specification counts them for IR
@@ -311,22 +347,39 @@ def main():
 
     if "walk_storm" in results:
         full = results["walk_storm"]["cell_mw"]
-        for workload, limit in RATIO_LIMITS.items():
+        trial = {}
+
+        # the tree stage's clock nets have wires, so its idle ratio is judged as the final one (run r23 read 13.90%
+        # there against 13.41% final)
+        limits = {"idle": tightened("POWER_IDLE_LIMIT", IDLE_LIMITS[grade]),
+                  "partial_load": tightened("POWER_PARTIAL_LIMIT", PARTIAL_LIMIT)}
+        for workload, limit in limits.items():
             if workload not in results:
                 continue
             ratio = results[workload]["cell_mw"] / full if full > 0 else float("inf")
+            trial[workload] = f"{ratio:.2%}"
             verdict = "ok" if ratio <= limit else "FAIL"
-            lines.append(f"ratio {workload}/walk_storm {ratio:.1%} (limit {limit:.0%}) {verdict}{mark}")
+            lines.append(f"ratio {workload}/walk_storm {ratio:.2%} at {grade} (limit {limit:.1%}) {verdict}{mark}")
             if ratio > limit:
-                failures.append(f"{workload} at {ratio:.1%} of walk_storm, over {limit:.0%}")
+                failures.append(f"{workload} at {ratio:.1%} of walk_storm, over {limit:.1%}")
+
+        # leakage at the typical corner, where all three workloads are read
+        leakage = results["walk_storm"]["cell_leakage_mw"] * 1000
+        limit = tightened("POWER_LEAKAGE_LIMIT_UW", LEAKAGE_LIMIT_UW)
+        verdict = "ok" if leakage <= limit else "FAIL"
+        lines.append(f"leakage walk_storm {leakage:.1f} uW at TT, 0.7 V, 25 C (limit {limit:g} uW) {verdict}{mark}")
+        if leakage > limit:
+            failures.append(f"walk_storm leakage {leakage:.1f} uW, over {limit:g} uW")
 
         # clock-tree power against the baseline
-        trial = {}
         for workload in ("walk_storm", "idle"):
             if "clock_dynamic_mw" not in results.get(workload, {}):
                 continue
             figure = results[workload]["clock_dynamic_mw"]
-            trial[workload] = f"{figure:.3f} mW"
+            trial[f"{workload}_clock"] = f"{figure:.3f} mW"
+            if grade != CLOCK_BOUND_GRADE:
+                lines.append(f"clock {workload} {figure:.3f} mW at {grade}, no bound (estimate)")
+                continue
             name = f"{workload}_clock"
             try:
                 fraction, baseline, run = clock_bound(name, "baseline_mw")
@@ -342,44 +395,14 @@ def main():
                 continue
             bound = fraction * baseline
             verdict = "ok" if figure <= bound else "FAIL"
-            lines.append(f"clock {workload} {figure:.3f} mW (bound {fraction:.0%} of {baseline:g} mW from {run}, "
-                         f"{bound:.3f} mW) {verdict} (estimate)")
+            lines.append(f"clock {workload} {figure:.3f} mW at {grade} (bound {fraction:.0%} of {baseline:g} mW "
+                         f"from {run}, {bound:.3f} mW) {verdict} (estimate)")
             if figure > bound:
                 failures.append(f"{workload} clock power {figure:.3f} mW, over {bound:.3f} mW")
-
-        # idle ratio against the baseline's and the limit, with the offset at the tree stage
-        if "idle" in results:
-            ratio = results["idle"]["cell_mw"] / full if full > 0 else float("inf")
-            trial["ratio"] = f"{ratio:.2%}"
-            label = f"ratio idle/walk_storm {ratio:.2%}"
-            if stage == TREE_STAGE:
-                offset = TREE_STAGE_IDLE_OFFSET
-                trial["ratio"] = f"{ratio:.2%} + {offset * 100:.1f} = {ratio + offset:.2%}"
-                label = (f"ratio idle/walk_storm at the tree stage {ratio:.2%} + {offset * 100:.1f} points = "
-                         f"{ratio + offset:.2%}")
-                ratio += offset
-            limit = RATIO_LIMITS["idle"]
-            try:
-                fraction, baseline, run = clock_bound("idle_ratio", "baseline_percent")
-            except Failure as failure:
-                lines.append(f"{label} (bound not read) FAIL (estimate)")
-                failures.append(str(failure))
-            else:
-                if baseline is None:
-                    lines.append(f"{label} (bound {fraction:.0%} of the baseline, not given, and limit {limit:.0%}) "
-                                 f"FAIL (estimate)")
-                    failures.append(f"{BOUNDS} gives no baseline_percent in [power.idle_ratio], so the idle ratio is "
-                                    f"not judged against it")
-                else:
-                    bound = min(fraction * baseline / 100, limit)
-                    verdict = "ok" if ratio <= bound else "FAIL"
-                    lines.append(f"{label} (bound {fraction:.0%} of {baseline:g}% from {run}, and limit "
-                                 f"{limit:.0%}) {verdict} (estimate)")
-                    if ratio > bound:
-                        failures.append(f"idle ratio {ratio:.2%}, over {bound:.2%}")
         if stage == TREE_STAGE:
-            lines.append(f"trial power: walk-storm tree {trial.get('walk_storm', 'not measured')}, idle tree "
-                         f"{trial.get('idle', 'not measured')}, idle ratio {trial.get('ratio', 'not measured')}")
+            lines.append(f"trial power: walk-storm tree {trial.get('walk_storm_clock', 'not measured')}, idle tree "
+                         f"{trial.get('idle_clock', 'not measured')}, idle ratio {trial.get('idle', 'not measured')} "
+                         f"at {grade}")
         lines.append("")
 
         # macro power as sign-off counts it, each macro's Liberty power plus its adder

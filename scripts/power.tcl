@@ -33,6 +33,8 @@ report_power > $::env(POWER_REPORT).rpt
 set scene [sta::cmd_scene]
 set report [open $::env(POWER_REPORT).txt w]
 puts $report "database $::env(POWER_ODB) [lindex [exec sha256sum $::env(POWER_ODB)] 0]"
+puts $report "grade $::env(GRADE)"
+puts $report "clk_period_ns [expr {[get_property [get_clocks clk] period] / 1000.0}]"
 foreach line [split $annotation \n] {
   if {[regexp {^(\S+)\s+(\d+)$} [string trim $line] -> origin count]} {
     puts $report "pins $origin $count"

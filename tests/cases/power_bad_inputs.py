@@ -46,12 +46,10 @@ def measured(power, workload, figure):
 
 
 # a copy of the bounds with each baseline at a multiple of the measured figure, or left empty where the multiple is None
-def bounds_copy(power, folder, walk_storm, idle, ratio):
-    ratio_percent = 100 * measured(power, "idle", "cell_mw") / measured(power, "walk_storm", "cell_mw")
+def bounds_copy(power, folder, walk_storm, idle):
     baselines = {
         "power.walk_storm_clock": ("baseline_mw", walk_storm, measured(power, "walk_storm", "clock_dynamic_mw")),
         "power.idle_clock": ("baseline_mw", idle, measured(power, "idle", "clock_dynamic_mw")),
-        "power.idle_ratio": ("baseline_percent", ratio, ratio_percent),
     }
     text = BOUNDS.read_text()
     for table, (key, multiple, figure) in baselines.items():
@@ -65,26 +63,43 @@ def bounds_copy(power, folder, walk_storm, idle, ratio):
     return path
 
 
-def bounded(power, folder, walk_storm, idle, ratio):
+def bounded(power, folder, walk_storm, idle):
     copy_traces(power, folder)
-    path = bounds_copy(power, folder, walk_storm, idle, ratio)
+    path = bounds_copy(power, folder, walk_storm, idle)
     return {"POWER_SIM": "0", "POWER_OUT": str(folder), "CLOCK_BOUNDS": str(path)}
 
 
 def walk_storm_clock_over(build, power, folder):
-    return "power", dict(bounded(power, folder, 1.0, 2.0, 2.0), BUILD=str(build))
+    return "power", dict(bounded(power, folder, 1.0, 2.0), BUILD=str(build))
 
 
 def idle_clock_over(build, power, folder):
-    return "power", dict(bounded(power, folder, 2.0, 1.0, 2.0), BUILD=str(build))
-
-
-def idle_ratio_over(build, power, folder):
-    return "power", dict(bounded(power, folder, 2.0, 2.0, 0.95), BUILD=str(build))
+    return "power", dict(bounded(power, folder, 2.0, 1.0), BUILD=str(build))
 
 
 def no_baseline(build, power, folder):
-    return "power", dict(bounded(power, folder, None, 2.0, 2.0), BUILD=str(build))
+    return "power", dict(bounded(power, folder, None, 2.0), BUILD=str(build))
+
+
+# the ratio and leakage bounds tightened just below the measured figures
+def tightened(power, folder, name, value):
+    copy_traces(power, folder)
+    return {"POWER_SIM": "0", "POWER_OUT": str(folder), name: value}
+
+
+def idle_ratio_over(build, power, folder):
+    ratio = measured(power, "idle", "cell_mw") / measured(power, "walk_storm", "cell_mw")
+    return "power", dict(tightened(power, folder, "POWER_IDLE_LIMIT", f"{ratio * 0.95:.4f}"), BUILD=str(build))
+
+
+def partial_ratio_over(build, power, folder):
+    ratio = measured(power, "partial_load", "cell_mw") / measured(power, "walk_storm", "cell_mw")
+    return "power", dict(tightened(power, folder, "POWER_PARTIAL_LIMIT", f"{ratio * 0.95:.4f}"), BUILD=str(build))
+
+
+def leakage_over(build, power, folder):
+    leakage = 1000 * measured(power, "walk_storm", "cell_leakage_mw")
+    return "power", dict(tightened(power, folder, "POWER_LEAKAGE_LIMIT_UW", f"{leakage * 0.95:.2f}"), BUILD=str(build))
 
 
 def no_points(build, power, folder):
@@ -121,12 +136,17 @@ CASES = {
     "no_power_run": (no_power_run, r"walk_storm\.instances\.tsv does not exist"),
     "walk_storm_clock_over": (walk_storm_clock_over, r"FAIL walk_storm clock power [\d.]+ mW, over"),
     "idle_clock_over": (idle_clock_over, r"FAIL idle clock power [\d.]+ mW, over"),
-    "idle_ratio_over": (idle_ratio_over, r"FAIL idle ratio [\d.]+%, over"),
+    "idle_ratio_over": (idle_ratio_over, r"FAIL idle at [\d.]+% of walk_storm, over"),
+    "partial_ratio_over": (partial_ratio_over, r"FAIL partial_load at [\d.]+% of walk_storm, over"),
+    "leakage_over": (leakage_over, r"FAIL walk_storm leakage [\d.]+ uW, over"),
     "no_baseline": (no_baseline, r"gives no baseline_mw in \[power\.walk_storm_clock\]"),
 }
 
 
 def main():
+    if os.environ.get("GRADE", "") == "":
+        print("GRADE is not set; the cases run at the grade of the power run that they read")
+        return 1
     build, power, scratch = (Path(argument).resolve() for argument in sys.argv[1:4])
     chosen = sys.argv[4:] or list(CASES)
     unknown = set(chosen) - set(CASES)
