@@ -350,13 +350,84 @@ finding.
        synchronous there too.
      - ``apb``, ``reset_main``, ``signoff`` crossing check
 
+Release 1.3 review
+------------------
+
+Release 1.3 adds a 1.0 GHz speed grade as a drop-in for release 1.2, with the same function, outline, pins, macros and
+power grid, and signs one routed database off at both grades. Its plan and the new grade's limits were reviewed in the
+same way against the requirements, release 1.2 with its constraints and records, and the sign-off command's rules,
+which gave R33 to R37. The review recomputed the inside budgets at 1.0 GHz (565, 430 and 520 ps), the PB path (342 ps
+left for wires and skew), the register-to-register room (970 ps against 1,081 ps), the port-skew limit of 50.0 ps and
+the IR drop at 1.0 GHz (about 1.42% against 3%). It also checked that every setup check is tighter at 1.0 GHz and hold
+the same in both grades, that the crossing bounds stay within two ``clk`` cycles, and that the limits file agrees with
+the plan, and found no fault in these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R33
+     - serious
+     - The testbench runs ``clk`` at the period of the first clock in ``design.json``, 1.111 ns, unless told
+       otherwise. Sign-off's power check fails a workload whose main clock runs more than 1% slower than the mode's
+       constraints, so ``signoff/pmh_1ghz.toml`` would fail power, and its IR drop would rest on 900 MHz power. The
+       project's power script passed the testbench no period either.
+     - The 1.0 GHz limits name the workload with its own period, ``test=walk_storm +period_ns=1.0``, and the
+       testbench reads ``+period_ns`` ahead of its default. The project's power and IR scripts give every workload
+       the period of its grade.
+     - Sign-off's power and ir checks in ``signoff/pmh_1ghz.toml``, the grade and period line in the report of
+       ``scripts/power.py`` (release 1.3 run)
+   * - R34
+     - serious
+     - Sign-off put the port registers of the kept tree 52.4 ps from the mean arrival in run r24 and 45.8 ps in run
+       r25. Tree trials read 39.9 to 52.9 ps, and small changes to the tree moved the figure to 67 to 91 ps. At
+       1.0 GHz the limit is 50.0 ps, which r24's tree misses, and nothing bounded the figure before sign-off.
+     - Every tree trial and the tree stage are judged against 45 ps at SS. A delay buffer that remains on a port
+       register's clock is listed with its reason.
+     - ``scripts/clock_tree.tcl`` at the tree stage (45 ps), sign-off's clocks check in ``signoff/pmh_1ghz.toml``
+       (release 1.3 run)
+   * - R35
+     - serious
+     - Several ready and valid inputs end at a clock gate's enable, not at a flop: ``cache_req_ready`` at the
+       request, snoop line and lock-state gates, and ``cache_rsp_valid``, ``snoop_valid``, ``l2t_req_valid`` and
+       ``l2t_fill_ready`` at their own gates. The gate's clock runs about 130 ps ahead of its flops at SS and its
+       enable setup is 60 to 80 ps, so on the cache port such a path has about 230 ps at 1.0 GHz, not the 430 ps
+       inside budget. This class was the first to fail at 900 MHz, in run r3 (-49.6 ps).
+     - Each port-gate enable has its own budget row (about 230, 365 and 320 ps). Where placed timing misses, the gate
+       is enabled from registered occupancy and the ready or valid only selects the data, which leaves every port's
+       behaviour unchanged cycle for cycle.
+     - The path-class table of the first timing at 1.0 GHz (runs/measure-1ghz.rst), sign-off's setup at SS in
+       ``func``, ``capture`` and ``mbist`` (release 1.3 run)
+   * - R36
+     - serious
+     - Leakage does not scale with the clock, so one database reads a higher idle ratio at 900 MHz than at 1.0 GHz.
+       At 135 uW of leakage the ratio is 14.91% at 1.0 GHz but 15.14% at 900 MHz, over the specification's 15%, and
+       the plan allowed 140 uW at 1.0 GHz.
+     - The idle bound is set at the 900 MHz grade, which binds: at most 14.5% there and 15% at both grades, with
+       walk-storm leakage held to 97 uW.
+     - ``scripts/power.py`` at both grades (release 1.3 run)
+   * - R37
+     - moderate
+     - The method sent a path short by more than 10% of the period on the first timing of the release 1.2 database,
+       sized for 900 MHz with 0.5% SLVT, to the RTL. The scope allows an RTL change only where a report shows that
+       placement, sizing and threshold cannot close the path. The two rules disagree on the endpoints expected near
+       -100 ps.
+     - The 10% rule is applied to the first placement on the 1.0 GHz constraints after sizing and the low threshold
+       flavour, and each RTL commit names that report.
+     - The record of that placement, runs/trials-1ghz.rst (release 1.3 run), and the RTL commits (none so far)
+
 Covering runs
 -------------
 
 The flow and sign-off runs named in the table gave these results for the findings that rest on a run rather than on a
 testbench case. Run r6 is the first full sign-off. The results for R20 to R27 are given in the run records of
-release 1.1 (runs r19 to r21). The results for R28 to R32 come from runs r22 to r24 and from run r25, the release
-run of release 1.2.
+release 1.1 (runs r19 to r21). The results for R28 to R32 come from runs r22 to r24 and from run r25, the release run of
+release 1.2. The first result for R35 comes from the final database of run r25 timed with the 1.0 GHz constraints.
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +494,9 @@ run of release 1.2.
    * - R32
      - The swapped-bits fault is a patch on rtl/pmh_stride.sv in signoff/pmh.toml; in runs r23 to r25 sign-off's
        faults check caught both planted faults (2 of 2).
+   * - R35
+     - On run r25's final database at 1.0 GHz, setup at SS in ``func`` fails on 7 port-gate enables, all from
+       ``cache_req_ready`` to the snoop line gates, by 40.2 ps at worst (runs/measure-1ghz.rst). On that tree the
+       gate's clock arrives 167 ps before the register that carries the port budget, and the enable setup is 74.7 ps,
+       so the room is 188 ps rather than the planned 230 ps. A further 97 failing gate enables are driven from
+       registers, which the fix does not reach.

@@ -2,9 +2,10 @@ Hedgehog-PMH Integration Notes
 ==============================
 
 Hedgehog-PMH is the page-walk and TLB-prefetch unit of one x86 server core, delivered as a flat hard block in ASAP7 at
-900 MHz. These notes tell the core's integrators how to place and connect it and what the blocks around it must do.
-The ports and their rules are defined in the Hedgehog-PMH Interface, and the design and its budgets in the
-Hedgehog-PMH Specification.
+900 MHz and, from release 1.3, at 1.0 GHz. Both speed grades are one layout signed off twice, so a core built for either
+grade places and connects the same block and differs only in its clock and constraints. These notes tell the core's
+integrators how to place and connect it and what the blocks around it must do. The ports and their rules are defined in
+the Hedgehog-PMH Interface, and the design and its budgets in the Hedgehog-PMH Specification.
 
 Instantiation
 -------------
@@ -31,17 +32,37 @@ be changed at integration.
 
 Every output leaves from a register and every input lands in a register beside its pins, except the three ready
 inputs. The core drives each input with the timing of the Hedgehog-PMH Specification, section Timing budgets, which
-leaves it 450 ps outside the block on the L2-TLB port, 600 ps on the cache and snoop port, 500 ps on the load and
-store ports and 4 ns on APB, scan and BIST.
+leaves it the delays below outside the block, counted from the mean ``clk`` or ``pclk`` arrival at the block's
+registers.
+
+.. list-table:: Delay outside the block
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - 900 MHz
+     - 1.0 GHz
+   * - ``l2t_*``
+     - 450 ps
+     - 405 ps
+   * - ``cache_*``, ``snoop_*``
+     - 600 ps
+     - 540 ps
+   * - ``ld_*``, ``st_*``
+     - 500 ps
+     - 450 ps
+   * - ``apb_*``, ``bist_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 4 ns
+     - 4 ns
 
 Placement
 ---------
 
 The block's die is 164.484 x 137.430 um (core 162.324 x 135.270 um, on the placement grid), 1.2 wide to 1 high. The
 L2-TLB port sits on the west edge, the cache and snoop port on the east edge above y = 20 um, the load and store ports
-on the north edge, and APB, scan, BIST, clocks and resets on the south edge, with ``clk`` near its middle. The
-20 x 20 um corner at the southeast is left free for the core's process monitor and droop detector. The block holds no
-cells and no M1 to M4 routing there.
+on the north edge, and APB, scan, BIST, clocks and resets on the south edge, with ``clk`` near its middle. The outline,
+pins, pin order and abstract are the same in both speed grades. The 20 x 20 um corner at the southeast is left free for
+the core's process monitor and droop detector. The block holds no cells and no M1 to M4 routing there.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry the block's power straps under the core's bumps, which sit on a
 50 um grid with VDD and VSS alternating. Core signals cannot cross the block, since it uses every routing layer.
@@ -49,11 +70,12 @@ Signals use M1 to M7 inside the block. M8 and M9 carry the block's power straps 
 Clocks and resets
 -----------------
 
-``clk`` is the core's 900 MHz clock and ``pclk`` the 100 MHz APB clock, asynchronous to each other. Both resets are
-active low and may be asserted asynchronously. Each is synchronized inside the block, so the ``clk`` domain is out of
-reset from the third rising ``clk`` edge after ``rst_n`` rises, and the ``pclk`` domain likewise on ``pclk``. Either
-reset may be applied alone. The Hedgehog-PMH Interface, section Resets, gives the effect at each port, and the APB
-error window after a ``clk`` reset.
+``clk`` is the core's memory controller clock, 900 MHz (1.111 ns) in the DDR5-7200 grade and 1.0 GHz (1.000 ns) in the
+DDR5-8000 grade, and ``pclk`` is the 100 MHz APB clock in both, asynchronous to ``clk``. Both resets are active low and
+may be asserted asynchronously. Each is synchronized inside the block, so the ``clk`` domain is out of reset from the
+third rising ``clk`` edge after ``rst_n`` rises, and the ``pclk`` domain likewise on ``pclk``. Either reset may be
+applied alone. The Hedgehog-PMH Interface, section Resets, gives the effect at each port, and the APB error window after
+a ``clk`` reset.
 
 In scan modes ``test_mode`` is high, both clocks run at 10 ns from their pins for shift, and the resets come straight
 from their pins. The block has 16 scan chains, 15 on ``clk`` and one on ``pclk``.
@@ -109,20 +131,21 @@ pins (the replay queue's register file has two).
 The tree is built by the flow itself and balanced by the level at which each sink taps it (Hedgehog-PMH Specification,
 section Clock tree). A BUFx12f root at the ``clk`` pin drives five BUFx8 region drivers, each over at most 16 sinks of
 one region of the floorplan, over trunk wires on M5 to M7. Below them, BUFx4 branch and leaf buffers reach 120
-first-level clock gates and 102 ungated flops. Each whole gate drives its flops through two BUFx4 levels, and the
-other gates are cloned beside their flops (240 clones). No delay buffer sits on a port register's clock. The earliest
-``clk`` register is a fill-data register of the lookup and the latest a replacement-state register of PB group 2,
-behind that group's gate. The macro clock pins lie between 254.8 and 345.2 ps at SS. Sign-off measures skew only among
-the port registers and passes it against 55.6 ps, and setup and hold are met with the propagated tree. The tree takes
-1.31 mW in walk-storm, 26.5% of the standard-cell power and 9.4% of the total with the Liberty macro power, and
-0.421 mW in idle.
+first-level clock gates and 102 ungated flops. Each whole gate drives its flops through two BUFx4 levels, and the other
+gates are cloned beside their flops (240 clones). No delay buffer sits on a port register's clock. The earliest ``clk``
+register is a fill-data register of the lookup and the latest a replacement-state register of PB group 2, behind that
+group's gate. The macro clock pins lie between 254.8 and 345.2 ps at SS. Sign-off measures skew only among the port
+registers, against 5% of the period (55.6 ps at 900 MHz, 50.0 ps at 1.0 GHz). Run r25 passes it at 900 MHz with 45.8 ps,
+and setup and hold are met on the propagated tree. The tree takes 1.31 mW in walk-storm, 26.5% of the standard-cell
+power and 9.4% of the total with the Liberty macro power, and 0.421 mW in idle.
 
-The timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the latency from the clock pin with
-the board driver left out: 211.6 and 341.7 ps for ``clk`` at SS, 120.5 and 195.7 ps at FF, 76.6 and 109.2 ps for
-``pclk`` at SS and 45.5 and 58.4 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears
-the driver, and fails if they differ. With the constraints' BUFx2 driver the latency is 12.8 to 15.6 ps longer at SS
-and 6.2 to 7.1 ps at FF for ``clk``, so the core must time the clock pins with its own driver and edge rate. Against
-release 1.1 (136.95 to 412.75 ps at SS) the greatest latency is 71 ps shorter and the spread 146 ps narrower.
+The timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the latency from the clock pin with the
+board driver left out: 211.6 and 341.7 ps for ``clk`` at SS, 120.5 and 195.7 ps at FF, 76.6 and 109.2 ps for ``pclk`` at
+SS and 45.5 and 58.4 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears the driver, and
+fails if they differ. With the constraints' BUFx2 driver the latency is 12.8 to 15.6 ps longer at SS and 6.2 to 7.1 ps
+at FF for ``clk``, so the core must time the clock pins with its own driver and edge rate. Against release 1.1 (136.95
+to 412.75 ps at SS) the greatest latency is 71 ps shorter and the spread 146 ps narrower. The figures of this section
+are release 1.2's (run r25), at 900 MHz where they depend on the clock, until the release 1.3 run replaces them.
 
 Contracts of the surrounding blocks
 -----------------------------------
@@ -163,7 +186,8 @@ Memory BIST runs with both clocks at their functional periods and both resets re
 2. Raise ``bist_mode`` and keep it high. The ``clk`` domain is held in reset, and March C- runs over all nine macros
    in parallel.
 3. Wait for ``bist_done``. In the testbench run ``test=mbist`` it rises 288 ``pclk`` cycles (2.88 us, about 2,590
-   ``clk`` cycles at 900 MHz) after ``bist_mode``. A run that has not ended after 4,000 ``pclk`` cycles is a failure.
+   ``clk`` cycles at 900 MHz) after ``bist_mode``. At 1.0 GHz the run takes as many ``clk`` cycles, about 2.6 us. A
+   run that has not ended after 4,000 ``pclk`` cycles is a failure.
 4. Read BIST_STATUS over APB until bit 0 reads 1, a few ``pclk`` cycles after ``bist_done`` rises. Bit 1 is then
    high if any macro read a wrong value, and bits 2 to 10 name the failing macros (table below).
 5. Lower ``bist_mode`` once BIST_STATUS bit 0 reads 1, not once ``bist_done`` is seen, since lowering it clears the
@@ -310,7 +334,8 @@ and clock gates. The registers' own clock-pin power is in the sequential column.
      - 1.816
 
 Idle and partial load take 13.2% and 34.0% of the walk-storm standard-cell power, against the specification's 15% and
-40%. The macro figures come from the kit's typical-only fake SRAM views, so they and the totals are *estimates*. For
+40%. These are release 1.2's figures (run r25) at 900 MHz, until the release 1.3 run replaces them with figures at both
+grades. The macro figures come from the kit's typical-only fake SRAM views, so they and the totals are *estimates*. For
 the power grid the specification counts each macro at 4 mW when enabled and 0.3 mW when not, which gives 32.3 mW in
 walk-storm (eight macros enabled, stride bank 0 never), 24.9 mW in partial load and 2.7 mW in idle.
 
@@ -323,13 +348,14 @@ Static IR drop
 --------------
 
 ``scripts/ir.py`` (``make ir``) solves the grid of run r25 with OpenROAD's PDNSim at 1.25 times walk-storm power:
-4.95 mW of cells and 32.3 mW of macros counted as above, 46.56 mW in all, fed from the bump sites of the 50 um grid
-that fall on the die (11 for VDD and 12 for VSS, on M9). The worst drop is 8.03 mV (1.15%) on VDD, at a power pin of
-the sampling-table way macro ``lookup.sq.ways[1]`` in the southwest, and 9.65 mV (1.38%) on VSS, at a pin of the replay
+4.95 mW of cells and 32.3 mW of macros counted as above, 46.56 mW in all, fed from the bump sites of the 50 um grid that
+fall on the die (11 for VDD and 12 for VSS, on M9). The worst drop is 8.03 mV (1.15%) on VDD, at a power pin of the
+sampling-table way macro ``lookup.sq.ways[1]`` in the southwest, and 9.65 mV (1.38%) on VSS, at a pin of the replay
 queue's register file at the north edge, against the specification's 3% (21 mV). In the standard-cell rows the drop
-stays between about 1 and 5 mV. The map is in runs/ir_map.png, drawn by ``scripts/ir_png.py`` from the 2 um
-bins of the solution, with the bump sites and the macro outlines. Since the macro loads are the specification's
-allowance and not a model of the macros, the figures are *estimates*.
+stays between about 1 and 5 mV. The map is in runs/ir_map.png, drawn by ``scripts/ir_png.py`` from the 2 um bins of the
+solution, with the bump sites and the macro outlines. Since the macro loads are the specification's allowance and not a
+model of the macros, the figures are *estimates*. They are release 1.2's (run r25) at 900 MHz, until the release 1.3 run
+replaces them with the drop at both grades.
 
 Hand-off views
 --------------
@@ -358,19 +384,23 @@ corners loaded OpenSTA gives the fast model the slow corner's clock-to-output de
      - ``write_verilog``
    * - ``pmh_top_slow.lib``, ``pmh_top_fast.lib``, ``pmh_top_typical.lib``
      - Timing model of the functional mode at SS (0.63 V, 100 C), FF and TT: setup and hold arcs at the inputs,
-       clock-to-output arcs at the outputs, and the clock tree latency at ``clk`` and ``pclk``
+       clock-to-output arcs at the outputs, and the clock tree latency at ``clk`` and ``pclk``. One model a corner
+       serves both speed grades.
      - ``write_timing_model``, one session a corner, on that corner's extracted parasitics
    * - ``pmh_top_slow.spef``, ``pmh_top_fast.spef``, ``pmh_top_typical.spef``
      - Extracted parasitics of the routed block
      - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
-   * - ``pmh_top_func.sdc``, ``pmh_top_shift.sdc``, ``pmh_top_capture.sdc``, ``pmh_top_mbist.sdc``
-     - Constraints of each mode as the tools read them, in ps and fF
-     - ``write_sdc`` after reading ``constraints/pmh.sdc`` with ``MODE`` set, on the slow and fast parasitics
+   * - ``pmh_top_func_900mhz.sdc``, ``pmh_top_shift_900mhz.sdc``, ``pmh_top_capture_900mhz.sdc``,
+       ``pmh_top_mbist_900mhz.sdc``, ``pmh_top_func_1ghz.sdc``, ``pmh_top_shift_1ghz.sdc``,
+       ``pmh_top_capture_1ghz.sdc``, ``pmh_top_mbist_1ghz.sdc``
+     - Constraints of each mode and speed grade as the tools read them, in ps and fF
+     - ``write_sdc`` after reading ``constraints/pmh.sdc`` with ``MODE`` and ``GRADE`` set, on the slow and fast
+       parasitics
 
-The timing models carry neither the block's OCV derate (5%, and 10% on the SRAM macros) nor clock uncertainty, so
-the core applies both to the ``pmh_top`` cell. They are written from the constraints without ``set_driving_cell``,
-because the board driver at ``clk`` would otherwise be counted into every arc. Their arcs are those of the functional
-mode:
+The timing models carry neither the block's OCV derate (5%, and 10% on the SRAM macros) nor clock uncertainty, so the
+core applies both to the ``pmh_top`` cell. They are written from the 1.0 GHz constraints, the grade that the flow
+implements, without ``set_driving_cell``, because the board driver at ``clk`` would otherwise be counted into every arc.
+Their arcs are those of the functional mode, and none depends on the period:
 
 .. list-table::
    :header-rows: 1

@@ -17,10 +17,13 @@ halved when one saturates. A prefetched entry whose accessed bit is clear gets i
 A PC-indexed stride prefetcher trains on the load stream and issues prefetch walks, whose leaf lines also feed the
 selector.
 
-The block is implemented flat in ASAP7 at 900 MHz, with about 50,000 standard cells and nine SRAM macros. What is seen
-at its ports and registers is defined in the Hedgehog-PMH Interface. This document gives the design behind it, the
-floorplan, clocking, power and timing budgets, and the verification plan. Figures marked *estimate* come from the plan
-and are replaced by measured ones as the runs are made.
+The block is implemented flat in ASAP7 with about 50,000 standard cells and nine SRAM macros. It comes in two speed
+grades: 900 MHz, and from release 1.3 a 1.0 GHz grade for the core's DDR5-8000 part. The 1.0 GHz grade is a drop-in for
+release 1.2, with the same function, outline, keep-out, pins, macros and power grid. One routed database is signed off
+twice, at 900 MHz against the specification's limits, which do not change, and at 1.0 GHz against the new grade's own
+limits. What is seen at its ports and registers is defined in the Hedgehog-PMH Interface. This document gives the design
+behind it, the floorplan, clocking, power and timing budgets, and the verification plan. Figures marked *estimate* come
+from the plan and are replaced by measured ones as the runs are made.
 
 The RTL is frozen as of commit 867e8e3, the RTL of the first run to reach GDS and a full sign-off. A later change to
 the RTL needs a reason from a report, a review or a failing test, and its commit names that reason. Four such
@@ -30,6 +33,12 @@ the idle ratio of run r14 (review finding R19) called for the child gates behind
 the assertions that each child gate is enabled only while its parent is (review finding R19), which synthesis
 ignores. Release 1.1 adds the fail map of memory BIST, so that a failing macro can be named, and takes the reset
 off the ``bist_mode`` synchronizer (review finding R27). Release 1.2 keeps the RTL of release 1.1.
+
+Release 1.3 may restructure the RTL for timing, but only for a path that a placed or routed report on the 1.0 GHz
+constraints, after sizing and the low threshold flavour, shows cannot be closed by placement, sizing or threshold.
+A path goes to the RTL when the first such placement leaves it short by more than 10% of the period (100 ps), since
+sizing will not recover that much (review finding R37). The change keeps every port's behaviour cycle for cycle and
+every latency of the Hedgehog-PMH Interface, and its commit names the report. No such change has been made.
 
 Names
 -----
@@ -47,7 +56,10 @@ Names
    * - Sizing parameter
      - ``WALKERS``, 4 to 8, set to 8 after the first synthesis (41,131 cells at 6, 43,296 at 8), the count nearest 50,000
    * - Clocks
-     - ``clk`` (main, 1.111 ns), ``pclk`` (APB, 10 ns, asynchronous to ``clk``)
+     - ``clk`` (main, 1.111 ns at 900 MHz, 1.000 ns at 1.0 GHz), ``pclk`` (APB, 10 ns, asynchronous to ``clk``)
+   * - Speed grades
+     - ``900mhz`` and ``1ghz``, chosen by ``GRADE`` in the constraints and signed off by ``signoff/pmh.toml`` and
+       ``signoff/pmh_1ghz.toml``
    * - Resets
      - ``rst_n`` (``clk`` domain), ``presetn`` (``pclk`` domain), active low, asynchronous at the pin
    * - Modes
@@ -329,25 +341,37 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 18 52
+   :widths: 10 12 20 10 48
 
    * - Clock
-     - ``func``, ``capture``
+     - Grade
+     - ``func``, ``capture``, ``mbist``
      - ``shift``
      - Notes
    * - ``clk``
+     - 900 MHz
      - 1.111 ns
      - 10 ns
-     - 900 MHz, the DDR5-7200 controller clock (7,200 MT/s over eight). Pin near the middle of the south edge.
+     - The DDR5-7200 controller clock (7,200 MT/s over eight)
+   * - ``clk``
+     - 1.0 GHz
+     - 1.000 ns
+     - 10 ns
+     - The DDR5-8000 controller clock (8,000 MT/s over eight)
    * - ``pclk``
+     - both
      - 10 ns
      - 10 ns
-     - APB, asynchronous to ``clk``.
+     - APB, asynchronous to ``clk``
 
-In ``mbist`` the engine drives the macros at 1.111 ns. Each macro's clock pin is driven by a clock gate in its
-wrapper, enabled by the macro's chip enable (read or write enable for the replay queue's register file) after the BIST
-select, and placed beside the pin on the register tree. There is no separate macro tree. The project's models and the
-kit's behavioral models act only at an edge with an enable, so the gate changes no stored or read data.
+The ``clk`` pin sits near the middle of the south edge. The constraints take the grade from ``GRADE`` (``900mhz`` or
+``1ghz``), which each sign-off configuration sets for its modes, and read each grade's period and port delays from a
+table rather than computing them as a share of the period.
+
+In ``mbist`` the engine drives the macros at the grade's ``clk`` period. Each macro's clock pin is driven by a clock
+gate in its wrapper, enabled by the macro's chip enable (read or write enable for the replay queue's register file)
+after the BIST select, and placed beside the pin on the register tree. There is no separate macro tree. The project's
+models and the kit's behavioral models act only at an edge with an enable, so the gate changes no stored or read data.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +431,7 @@ Modes and case analysis
      - 0
      - 0
      - 1
-     - Engine, wrapper muxes and macros at 1.111 ns. ``scan_in`` and ``scan_out`` are false paths.
+     - Engine, wrapper muxes and macros at the ``clk`` period. ``scan_in`` and ``scan_out`` are false paths.
 
 ``scan_in`` and ``scan_out`` are false paths outside ``shift`` because the tester drives and strobes them only while
 shifting.
@@ -499,12 +523,16 @@ budgets).
      - 70
      - 357
 
-The latest register is a replacement-state register of PB group 2 at 357 ps, and the earliest a fill-data register
-of the lookup at 224 ps, so the spread is 133 ps. At the tree stage, on placement wires, the same tree read 383 ps
-and 121 ps. The bound for the release is 380 ps for the latest register and 150 ps for the spread. Port
-budgets count from the mean arrival of every register of the clock (section Timing budgets), and the port registers
-must lie within 55.6 ps of it: at the tree stage the farthest lay 49.9 ps from it at SS with OCV, and sign-off passes
-it on the final database. No delay buffer sits on a port register's clock.
+The latest register is a replacement-state register of PB group 2 at 357 ps, and the earliest a fill-data register of
+the lookup at 224 ps, so the spread is 133 ps. At the tree stage, on placement wires, the same tree read 383 ps and
+121 ps. The bound is 380 ps for the latest register and 150 ps for the spread. Port budgets count from the mean arrival
+of every register of the clock, and the port registers must lie within the skew limit of section Timing budgets. In
+run r25 the farthest lay 49.9 ps from the mean at the tree stage at SS with OCV and 45.8 ps at sign-off, and no delay
+buffer sits on a port register's clock.
+
+Small changes to the tree have moved that figure by tens of picoseconds (39.9 to 91.3 ps over the tree trials of
+release 1.2), so every tree trial and the tree stage are judged against 45 ps at SS for the 1.0 GHz grade. A delay
+buffer that remains on a port register's clock is listed with its reason (review finding R34).
 
 Scan
 ~~~~
@@ -618,14 +646,14 @@ shown. All twelve registers are reset by ``presetn``. BIST_STATUS reads 0 while 
 is 1, bits 10 to 2 come from the map registers and bit 1 is their OR.
 
 The last wrapper compare lands in the map at least one ``clk`` cycle before done rises, and the map changes again only
-when the engine's reset clears it together with done, so the map is settled long before the load. The hazard lies in
-the clear. The synchronized done lags the engine's done by two or three ``pclk`` edges, so an engine reset (``rst_n``
-alone, or ``bist_mode`` falling) a few ``pclk`` cycles after done can clear the map just before the load while the
-synchronized done is still high (review finding R26). The value of the synchronized done that sets status-valid
-entered the synchronizer's first stage one edge after the load. The engine's done, and with it the map, was therefore
-still high one full ``pclk`` period (10 ns) after the edge that took the map, far beyond the 1.111 ns bound on the
-crossing paths, so the map was stable when it was taken. The sign-off configuration lists the map as a qualified
-crossing for this reason.
+when the engine's reset clears it together with done, so the map is settled long before the load. The hazard lies in the
+clear. The synchronized done lags the engine's done by two or three ``pclk`` edges, so an engine reset (``rst_n`` alone,
+or ``bist_mode`` falling) a few ``pclk`` cycles after done can clear the map just before the load while the synchronized
+done is still high (review finding R26). The value of the synchronized done that sets status-valid entered the
+synchronizer's first stage one edge after the load. The engine's done, and with it the map, was therefore still high one
+full ``pclk`` period (10 ns) after the edge that took the map, far beyond the bound of one ``clk`` period on the
+crossing paths (1.111 ns, or 1.000 ns at 1.0 GHz), so the map was stable when it was taken. The sign-off configuration
+lists the map as a qualified crossing for this reason.
 
 Floorplan
 ---------
@@ -854,104 +882,202 @@ Timing budgets
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold at every corner with 8 ps. The SRAM
 views are typical only and carry a 10% derate, so a 218 ps typical read counts as 240 ps. Budgets count from the mean
 clock arrival of every register of the port's clock, midway between early and late, and each port register must be
-clocked within 5% of the period (55.6 ps) of that mean at every corner. Port drivers are BUFx2_ASAP7_75t_R and output
-loads 5 fF.
+clocked within 5% of the period of that mean at every corner (55.6 ps at 900 MHz, 50.0 ps at 1.0 GHz). Port drivers
+are BUFx2_ASAP7_75t_R and output loads 5 fF.
+
+The flow implements, repairs and closes timing at 1.0 GHz in every stage, and the 900 MHz grade is read at sign-off
+only. Every setup check that depends on the ``clk`` period is tighter at 1.0 GHz than at 900 MHz, the one-period bounds
+on the reset pins and the crossings included, and the other checks are the same in both. Hold is the same in both
+grades, since every minimum delay is 0 and the hold uncertainty 8 ps. At 1.0 GHz each interface keeps its share of the
+period (40.5%, 54% and 45%), because the L2 TLB, the cache and the load and store unit move to the faster clock with the
+block. APB and scan stay at 100 MHz.
 
 .. list-table:: Port budgets
    :header-rows: 1
-   :widths: 30 15 20 35
+   :widths: 22 11 11 11 11 34
 
    * - Ports
-     - Outside delay
-     - Inside budget
+     - Outside delay, 900 MHz
+     - Inside budget, 900 MHz
+     - Outside delay, 1.0 GHz
+     - Inside budget, 1.0 GHz
      - Notes
    * - ``l2t_*``
      - 450 ps
      - 631 ps
+     - 405 ps
+     - 565 ps
      - ``l2t_fill_ready`` enables 97 output flops
    * - ``cache_*``, ``snoop_*``
      - 600 ps
      - 481 ps
+     - 540 ps
+     - 430 ps
      - ``cache_req_ready`` enables 119 output flops, the tightest enable
    * - ``ld_*``, ``st_*``
      - 500 ps
      - 581 ps
+     - 450 ps
+     - 520 ps
      -
    * - ``apb_*``, ``bist_*``, ``test_mode``, ``scan_en``
+     - 4 ns
+     - 5,970 ps
      - 4 ns
      - 5,970 ps
      - ``pclk`` or static
    * - ``scan_in``, ``scan_out``
      - 4 ns
      - 5,970 ps
+     - 4 ns
+     - 5,970 ps
      - ``shift`` only
 
-The inside budget is the period less the outside delay and the setup uncertainty. It holds the pin wire, the port
-register's setup or clock-to-output, and for the three ready inputs the buffer tree to their output register's
-enable.
+The inside budget is the period less the outside delay and the setup uncertainty, for example 1,000 - 540 - 30 =
+430 ps on the cache port at 1.0 GHz. It holds the pin wire, the port register's setup or clock-to-output, and for the
+three ready inputs the buffer tree to their output register's enable.
+
+Port-gate enables
+~~~~~~~~~~~~~~~~~
+
+The ready and valid inputs below end at a clock gate's enable, not at a flop. Such a gate is a leaf gate beside its
+port registers, and its clock leads its flops by its own delay and its group buffer, about 130 ps at SS. The ICG's
+enable setup is 60 to 80 ps. The room is therefore the inside budget less about 200 ps, for example 430 - 130 - 70 =
+230 ps on the cache and snoop port at 1.0 GHz.
+
+.. list-table:: Room from the pin to a port gate's enable (*estimate*)
+   :header-rows: 1
+   :widths: 24 46 15 15
+
+   * - Input
+     - Gate
+     - 900 MHz
+     - 1.0 GHz
+   * - ``cache_req_ready``
+     - Request, snoop line and lock-state gates
+     - 281 ps
+     - 230 ps
+   * - ``cache_rsp_valid``
+     - Response gate
+     - 281 ps
+     - 230 ps
+   * - ``snoop_valid``
+     - Snoop gate
+     - 281 ps
+     - 230 ps
+   * - ``l2t_req_valid``
+     - Port gate of the lookup
+     - 431 ps
+     - 365 ps
+   * - ``l2t_fill_ready``
+     - Output gate of the fill skid
+     - 431 ps
+     - 365 ps
+   * - ``ld_valid``, ``st_wait_valid``, ``st_rel_ready``
+     - Training port gate, replay arrival gate, release output gate
+     - 381 ps
+     - 320 ps
+
+Where placed timing misses on one of these paths, the gate is enabled from registered occupancy and the ready or valid
+only selects the data, so that the port's behaviour does not change, cycle for cycle (review finding R35).
+
+Internal paths
+~~~~~~~~~~~~~~
 
 .. list-table:: PB path, L1 to L2
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 15 15 20
 
    * - Item
-     - ps
+     - 900 MHz (ps)
+     - 1.0 GHz (ps)
      - Basis
    * - Period
      - 1,111
+     - 1,000
      -
    * - Setup uncertainty
+     - -30
      - -30
      -
    * - Macro read, 218 typical with 10% derate
      - -240
+     - -240
      - Liberty
    * - Tag compare, hit vector, row register input
+     - -350
      - -350
      - *estimate*
    * - OCV on the compare, 5%
      - -18
+     - -18
      -
    * - Capture setup at SS
+     - -20
      - -20
      - Liberty
    * - Left for the row's wires and clock skew
      - 453
+     - 342
      -
 
-The snoop compare (46-bit equality against ``WALKERS`` lines and an OR) and the response word select and broadcast
-across the walker region (up to about 100 um) are the other one-cycle paths that cross the floorplan. Placed timing
-must be within 5% of the period (WNS no worse than -56 ps) before routing starts.
+A register-to-register path has the period less the setup uncertainty, about 970 ps at 1.0 GHz against 1,081 ps at
+900 MHz. The snoop compare (46-bit equality against ``WALKERS`` lines and an OR) and the response word select and
+broadcast across the walker region (up to about 100 um) are the other one-cycle paths that cross the floorplan.
+Placed timing at SS on the 1.0 GHz constraints must be within 5% of the period (WNS no worse than -50 ps) before
+routing starts.
 
 Power targets
 -------------
 
+Each limit holds at both grades. Release 1.3 also holds itself to the bounds in the third column, which the project's
+power and IR scripts check at both grades.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 30 18 26 26
 
    * - Target
      - Limit
+     - Release 1.3 bound
      - Measured by
    * - Idle standard-cell power (clock running, no requests)
      - at most 15% of walk-storm
+     - at most 14.5% at 900 MHz, 15% at 1.0 GHz
      - Power run on the ``idle`` activity
    * - Partial load (prefetch off, two walks in flight)
      - at most 40% of walk-storm
+     - at most 40% at both grades
      - Power run on the ``partial_load`` activity
+   * - Standard-cell leakage in walk-storm, at TT
+     -
+     - at most 97 uW
+     - Power run on the ``walk_storm`` activity
    * - Flops behind clock gates
      - at least 92%
+     -
      - Count on the final netlist
    * - SLVT cells
      - at most 32% of cells
+     -
      - Count on the final netlist
-   * - Static IR drop at walk-storm power
-     - 2.4% per rail
-     - IR estimate at floorplan, sign-off
+   * - Static IR drop at 1.25 times walk-storm power
+     - 3% per rail, 2.4% at walk-storm power
+     - at most 3% at 1.0 GHz, the grade with the higher power
+     - IR estimate at floorplan, IR script and sign-off at both grades
 
 Walk-storm power is the power with every walker busy with accessed and dirty updates, prefetch on and a lookup every
-cycle, from the ``walk_storm`` activity. The idle target rests on the gating, since only the ungated flops (at most
-8%) and the clock tree above the gates toggle when no request arrives.
+cycle, from the ``walk_storm`` activity. Each workload runs ``clk`` at its grade's period, which the testbench takes
+from ``+period_ns`` (1.111 or 1.0) ahead of its default of 1.111 ns. Sign-off's power check fails a workload whose main
+clock runs more than 1% slower than the mode's constraints, so the 1.0 GHz configuration names its workload
+``test=walk_storm +period_ns=1.0`` (review finding R33).
+
+The idle target rests on the gating, since only the ungated flops (at most 8%) and the clock tree above the gates
+toggle when no request arrives. Dynamic power rises by about 11% at 1.0 GHz in every workload, so the ratios barely
+move, but leakage does not scale with the clock and counts in full in idle. The same database therefore reads a higher
+idle ratio at 900 MHz, and that grade binds. With the dynamic power of run r25 at 900 MHz (0.632 mW idle and 4.931 mW
+walk-storm), the idle ratio reaches 15% at about 127 uW of leakage and 14.5% at about 97 uW, against 20 to 23 uW in
+run r25. Every threshold swap adds leakage, so the release holds it to 97 uW (review finding R36).
 
 Reference model and verification
 --------------------------------
@@ -1039,10 +1165,10 @@ runs are selected by ``+test=NAME``.
      - Largest number of cycles from a hit's acceptance to its fill's transfer
      - at most 4
 
-The flow adds these checks: ``signoff --early`` in every mode in CI, the floorplan script in CI (utilization,
-keep-out, pin sides, macro orientation, chains, routing layers), the utilization check at placement, the IR estimate
-at floorplan, a scan shift simulation through every chain, and a short four-state simulation in which no control
-output is unknown after reset.
+The flow adds these checks: ``signoff --early`` in every mode of both grades in CI, the floorplan script in CI
+(utilization, keep-out, pin sides, macro orientation, chains, routing layers), the utilization check at placement, the
+IR estimate at floorplan, a scan shift simulation through every chain, and a short four-state simulation in which no
+control output is unknown after reset.
 
 Sign-off plants two faults in the RTL, and the bench must fail on each: a walker's start gate enabled in every idle
 cycle (review finding R19), and the fail-map bits of the two stride banks swapped, which only the ``mbist`` run's
