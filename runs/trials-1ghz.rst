@@ -1,0 +1,137 @@
+Trials at 1.0 GHz
+=================
+
+Release 1.2's flow was run again with ``GRADE = 1ghz`` in every stage and judged at placement and global route
+before any database was routed. Synthesis aims at 855 ps instead of 950 ps, and gives the same 43,600 cells, so the
+netlist, scan, floorplan and grid are release 1.2's. Every trial starts from commit 7dfe8b4 with the flow's settings
+unless the table says otherwise. Trials A, B and C ran at eight, eight and six threads; the release candidate r26 ran
+trial B's flow at ten threads and read the same figures at placement, the tree stage and global route.
+
+Placement
+---------
+
+Placement closes at 1.0 GHz without any RTL change. The first placement on the 1.0 GHz constraints reads setup
++1.1 ps at SS, TNS 0 and hold +3.1 ps, with 13.9% LVT and 0.4% SLVT among 43,687 cells, against +4.9 ps, 12.2% LVT
+and no SLVT for release 1.2 at 900 MHz. No path is short by more than 100 ps there, so design review R37 sends
+nothing to the RTL, and the port-gate enables of R35 keep their port valids and readies.
+
+Global route
+------------
+
+Trial A reached global route at -16.5 ps and -1.39 ns of TNS on 218 endpoints, every one in the PDC class of
+scripts/path_classes.tcl: the tag row read from ``walk.pdc.tag_ram``, the insert's tag compare and the merged row
+back into ``wd_in`` of both PDC macros, 13 cells deep with 120 ps of wire from the tag macro's pins. The repair at
+global route had closed it::
+
+    final |       0 |     549 |        2 |      0 |     3 |    +0.0% |   10.795 |   -13455.7 |        0.0 |     25 |
+
+but legalization of the repair and hold buffers and the incremental route of their nets took it back to -16.5 ps.
+Trial B repairs setup once more on the rerouted nets, ahead of the last hold repair, in flow/global_route.tcl. It
+reads +25.2 ps with no failing endpoint, and is the trial that was routed. Trial C adds 20 ps of setup margin at
+placement, which placement meets (+21.1 ps) for 6 more cells, but global route reads +11.9 ps, below B.
+
+Leakage is read at TT (0.7 V, 25 C) by ``report_power`` on each stage database with the typical libraries, the
+standard cells only, and is an *estimate*. Hold is the flow's two-corner figure at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - WNS at SS (ps)
+     - TNS (ps)
+     - Failing endpoints by class
+     - Hold (ps)
+     - Leakage (uW)
+     - SLVT
+     - Cells
+   * - r25 (900 MHz)
+     - release 1.2 at its own grade
+     - -0.4
+     - -0.4
+     - \-
+     - +5.1
+     - \-
+     - \-
+     - \-
+   * - A
+     - release 1.2's flow at 1.0 GHz
+     - -16.5
+     - -1,393.7
+     - PDC 218
+     - +4.5
+     - 25.7
+     - 1.72%
+     - 47,695
+   * - B
+     - A with setup repaired again on the rerouted nets
+     - +25.2
+     - 0
+     - none
+     - +4.5
+     - 26.4
+     - 1.80%
+     - 47,701
+   * - C
+     - B with 20 ps of setup margin at placement
+     - +11.9
+     - 0
+     - none
+     - +5.1
+     - 26.4
+     - 1.87%
+     - 47,683
+
+Tree stage
+----------
+
+The tree of release 1.2 (flow/cts.tcl) was built on the new placement unchanged. It reads at the tree stage, on
+placement parasitics at SS, 393.3 ps of greatest insertion, 145.8 ps of skew, and the port registers 49.0 ps from the
+mean arrival, against the 45 ps to which design review R34 holds a tree at this stage (``make tree-trial``). The
+farthest are ``l2t_fill_data`` registers below the output gate's clone ``lookup.outputs[0].out_gate.gate_1`` and its
+split leaf ``gated_leaf_8_split_730``, 43 to 49 ps late. Release 1.2's tree read 46.2 ps there and 45.8 ps at
+sign-off. No delay buffer is on a port register's clock; the buffers that clock one port register alone are the
+leaves of gate clones (``gated_leaf_13`` to ``gated_leaf_15`` of ``stride.port_vpn``) and one leaf above
+``snoop_rsp_retry``.
+
+Five tree trials from trial B's stitched database tried to bring the port registers within 45 ps. The cts stage's own
+figure (``port_skew_before_repair_ps``, the greatest distance of a register on a port path from the mean, with the
+gates' and macros' registers) is given beside ``make tree-trial``'s where it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Stage figure (ps)
+     - Result
+   * - B
+     - none
+     - 55.3
+     - 49.0 ps by ``make tree-trial``
+   * - T1
+     - balance tolerance 20 ps instead of 30
+     - 55.3
+     - the balance rounds swing and the first assignment is kept, so the tree is B's
+   * - T2
+     - 32 flops to a gate clone's local group instead of 24
+     - 52.9
+     - 47.4 ps by ``make tree-trial``, with insertion 389.7 ps, skew 132.3 ps and the idle tree 0.511 mW against
+       B's 393.3 ps, 145.8 ps and 0.522 mW; found after run r26 had started, so not routed
+   * - T5
+     - T2 with gate-clone groups of 40 um across instead of 30
+     - 68.7
+     - worse; the tree-trial figures were not read
+   * - T3
+     - a sink whose port registers lie beyond 40 ps of the mean moves one level towards it
+     - 55.3
+     - 9 sinks moved, the farthest port register went from +61.8 to -63.7 ps, so the move was undone
+   * - T4
+     - T3, moving a sink only where the level's step brings all its port registers nearer
+     - 55.3
+     - 5 sinks moved, +61.8 to -63.6 ps, undone
+
+A level of the tree is 60 to 100 ps here, and rebuilding the levels after a move regroups the leaves around it, so
+moving whole sinks overshoots by as much as it corrects. T3 and T4 were not kept in flow/cts.tcl. T2 comes nearest
+and improves every tree figure, but still misses 45 ps. The tree-stage bound stays open in signoff/pending with
+trial B's 49.0 ps, the tree of run r26.
