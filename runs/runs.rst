@@ -3,7 +3,8 @@ Runs
 
 Setup at SS (0.63 V, 100 C) in ``func`` with 5% OCV and 30 ps uncertainty, hold at FF with 8 ps. Runs r1 to r5 give
 the flow's own reports, and r6 on gives sign-off's worst figure over the four modes and three corners. Utilization is the specification's starting utilization: cell area after the scan swap over
-the core less the macros with halos and the keep-out. A dash means the stage was not reached.
+the core less the macros with halos and the keep-out. A dash means the stage was not reached. From trial A on, WNS
+is at 1.0 GHz, the grade that the flow implements, and a trial's figures are the flow's at global route.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +417,45 @@ the core less the macros with halos and the keep-out. A dash means the stage was
      - 46,751
      - 7,018
      - release-r25
+   * - trial A
+     - release 1.2's flow at 1.0 GHz, global route; the PDC insert rows miss after the repair's nets are rerouted
+     - -16.5
+     - -1,394
+     - +4.5
+     - 0
+     - \-
+     - 47,695
+     - \-
+     - trials-1ghz
+   * - trial B
+     - setup repaired again on the rerouted nets at global route; chosen and routed as r26
+     - +25.2
+     - 0
+     - +4.5
+     - 0
+     - \-
+     - 47,701
+     - \-
+     - trials-1ghz
+   * - trial C
+     - trial B with 20 ps of setup margin at placement
+     - +11.9
+     - 0
+     - +5.1
+     - 0
+     - \-
+     - 47,683
+     - \-
+     - trials-1ghz
+   * - r26
+     - release 1.3 (trial B), stages at 106b480, sign-off at fc16e11, ten threads; SIGNOFF PASS on both grades, also
+       under ``--release``; own checks pass but the idle clock tree (0.446 against 0.424 mW), and the tree stage
+       missed 45 ps of port-register skew (49.0 ps); WNS at 900 MHz +81.1 ps
+     - +20.1
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 47,699
+     - 7,126
+     - release-r26
