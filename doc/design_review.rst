@@ -381,7 +381,7 @@ the plan, and found no fault in these.
        testbench reads ``+period_ns`` ahead of its default. The project's power and IR scripts give every workload
        the period of its grade.
      - Sign-off's power and ir checks in ``signoff/pmh_1ghz.toml``, the grade and period line in the report of
-       ``scripts/power.py`` (release 1.3 run)
+       ``scripts/power.py`` (run r26)
    * - R34
      - serious
      - Sign-off put the port registers of the kept tree 52.4 ps from the mean arrival in run r24 and 45.8 ps in run
@@ -390,7 +390,7 @@ the plan, and found no fault in these.
      - Every tree trial and the tree stage are judged against 45 ps at SS. A delay buffer that remains on a port
        register's clock is listed with its reason.
      - ``scripts/clock_tree.tcl`` at the tree stage (45 ps), sign-off's clocks check in ``signoff/pmh_1ghz.toml``
-       (release 1.3 run)
+       (run r26)
    * - R35
      - serious
      - Several ready and valid inputs end at a clock gate's enable, not at a flop: ``cache_req_ready`` at the
@@ -402,7 +402,7 @@ the plan, and found no fault in these.
        is enabled from registered occupancy and the ready or valid only selects the data, which leaves every port's
        behaviour unchanged cycle for cycle.
      - The path-class table of the first timing at 1.0 GHz (runs/measure-1ghz.rst), sign-off's setup at SS in
-       ``func``, ``capture`` and ``mbist`` (release 1.3 run)
+       ``func``, ``capture`` and ``mbist`` (run r26)
    * - R36
      - serious
      - Leakage does not scale with the clock, so one database reads a higher idle ratio at 900 MHz than at 1.0 GHz.
@@ -410,7 +410,7 @@ the plan, and found no fault in these.
        the plan allowed 140 uW at 1.0 GHz.
      - The idle bound is set at the 900 MHz grade, which binds: at most 14.5% there and 15% at both grades, with
        walk-storm leakage held to 97 uW.
-     - ``scripts/power.py`` at both grades (release 1.3 run)
+     - ``scripts/power.py`` at both grades (run r26)
    * - R37
      - moderate
      - The method sent a path short by more than 10% of the period on the first timing of the release 1.2 database,
@@ -419,7 +419,7 @@ the plan, and found no fault in these.
        -100 ps.
      - The 10% rule is applied to the first placement on the 1.0 GHz constraints after sizing and the low threshold
        flavour, and each RTL commit names that report.
-     - The record of that placement, runs/trials-1ghz.rst (release 1.3 run), and the RTL commits (none so far)
+     - The record of that placement, runs/trials-1ghz.rst, which run r26 repeated, and the RTL commits (none)
 
 Covering runs
 -------------
@@ -427,7 +427,8 @@ Covering runs
 The flow and sign-off runs named in the table gave these results for the findings that rest on a run rather than on a
 testbench case. Run r6 is the first full sign-off. The results for R20 to R27 are given in the run records of
 release 1.1 (runs r19 to r21). The results for R28 to R32 come from runs r22 to r24 and from run r25, the release run of
-release 1.2. The first result for R35 comes from the final database of run r25 timed with the 1.0 GHz constraints.
+release 1.2. The first result for R35 comes from the final database of run r25 timed with the 1.0 GHz constraints,
+and the results for R33 to R37 come from run r26, the release run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -494,9 +495,27 @@ release 1.2. The first result for R35 comes from the final database of run r25 t
    * - R32
      - The swapped-bits fault is a patch on rtl/pmh_stride.sv in signoff/pmh.toml; in runs r23 to r25 sign-off's
        faults check caught both planted faults (2 of 2).
+   * - R33
+     - In run r26 sign-off's power and ir checks pass in ``signoff/pmh_1ghz.toml`` on the workload ``test=walk_storm
+       +period_ns=1.0``, whose ``clk`` runs at the 1.0 ns of the mode (48.87 mW, IR drop 0.49% against 2.4%). The
+       power script prints the period given to every workload at each grade, 1.111 ns at 900 MHz and 1.0 ns at
+       1.0 GHz.
+   * - R34
+     - In run r26 sign-off puts the port registers 48.7 ps from the mean arrival, within its 50.0 ps at 1.0 GHz. At
+       the tree stage they read 49.0 ps against 45 ps, so that bound stays pending. Tree trials T1 to T5
+       (runs/trials-1ghz.rst) did not meet it, the nearest being T2 at 47.4 ps. No delay buffer is on a port
+       register's clock.
    * - R35
      - On run r25's final database at 1.0 GHz, setup at SS in ``func`` fails on 7 port-gate enables, all from
        ``cache_req_ready`` to the snoop line gates, by 40.2 ps at worst (runs/measure-1ghz.rst). On that tree the
        gate's clock arrives 167 ps before the register that carries the port budget, and the enable setup is 74.7 ps,
        so the room is 188 ps rather than the planned 230 ps. A further 97 failing gate enables are driven from
-       registers, which the fix does not reach.
+       registers, which the fix does not reach. In run r26, placed and routed on the 1.0 GHz constraints, every
+       port-gate enable meets setup, and setup at SS is +20.1 ps in ``func``, ``capture`` and ``mbist``, so the gates
+       keep their port valids and readies and the registered-occupancy change was not made.
+   * - R36
+     - In run r26 the idle ratio is 13.71% at 900 MHz, against 14.5%, and 13.90% at 1.0 GHz, against 15%.
+       Walk-storm leakage is 31.7 uW at 900 MHz, against 97 uW.
+   * - R37
+     - The first placement of run r26 on the 1.0 GHz constraints reads setup +1.1 ps at SS after sizing, with 13.9%
+       LVT and 0.4% SLVT. No path is short by 100 ps, so no RTL was changed.

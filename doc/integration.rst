@@ -83,12 +83,13 @@ from their pins. The block has 16 scan chains, 15 on ``clk`` and one on ``pclk``
 Clock tree
 ----------
 
-``scripts/clock_tree.tcl`` (``make clock-tree``) measures the final tree in the functional mode with the extracted
-parasitics and the constraints' board driver at each clock pin, without OCV derate. Insertion delay runs from the
-board driver's input to the clock pins of the registers and macros. The ``clk`` tree also reaches 10 macro clock
-pins (the replay queue's register file has two).
+``scripts/clock_tree.tcl`` (``make clock-tree``) measures the final tree in the functional mode of the 1.0 GHz grade
+with the extracted parasitics and the constraints' board driver at each clock pin, without OCV derate. The tree's
+delays do not depend on the period, so the figures hold for both grades. Insertion delay runs from the board driver's
+input to the clock pins of the registers and macros. The ``clk`` tree also reaches 10 macro clock pins (the replay
+queue's register file has two).
 
-.. list-table:: Clock tree of run r25 (release 1.2)
+.. list-table:: Clock tree of run r26 (release 1.3)
    :header-rows: 1
    :widths: 9 9 14 20 12 12 24
 
@@ -102,50 +103,51 @@ pins (the replay queue's register file has two).
    * - ``clk``
      - SS
      - 8,302
-     - 224.4 and 357.3
-     - 132.8
-     - 505
-     - 120 at level 1, 266 at level 2
+     - 223.9 and 369.7
+     - 145.8
+     - 501
+     - 123 at level 1, 264 at level 2
    * - ``clk``
      - FF
      - 8,302
-     - 126.6 and 202.8
-     - 76.2
-     - 505
-     - 120 at level 1, 266 at level 2
+     - 131.6 and 215.5
+     - 83.9
+     - 501
+     - 123 at level 1, 264 at level 2
    * - ``pclk``
      - SS
      - 103
-     - 89.6 and 125.0
-     - 35.4
+     - 89.9 and 124.8
+     - 34.9
      - 9
      - 3 at level 1
    * - ``pclk``
      - FF
      - 103
-     - 51.7 and 65.6
-     - 13.9
+     - 52.2 and 64.9
+     - 12.6
      - 9
      - 3 at level 1
 
 The tree is built by the flow itself and balanced by the level at which each sink taps it (Hedgehog-PMH Specification,
 section Clock tree). A BUFx12f root at the ``clk`` pin drives five BUFx8 region drivers, each over at most 16 sinks of
-one region of the floorplan, over trunk wires on M5 to M7. Below them, BUFx4 branch and leaf buffers reach 120
+one region of the floorplan, over trunk wires on M5 to M7. Below them, BUFx4 branch and leaf buffers reach 123
 first-level clock gates and 102 ungated flops. Each whole gate drives its flops through two BUFx4 levels, and the other
-gates are cloned beside their flops (240 clones). No delay buffer sits on a port register's clock. The earliest ``clk``
-register is a fill-data register of the lookup and the latest a replacement-state register of PB group 2, behind that
-group's gate. The macro clock pins lie between 254.8 and 345.2 ps at SS. Sign-off measures skew only among the port
-registers, against 5% of the period (55.6 ps at 900 MHz, 50.0 ps at 1.0 GHz). Run r25 passes it at 900 MHz with 45.8 ps,
-and setup and hold are met on the propagated tree. The tree takes 1.31 mW in walk-storm, 26.5% of the standard-cell
-power and 9.4% of the total with the Liberty macro power, and 0.421 mW in idle.
+gates are cloned beside their flops (241 clones). No delay buffer sits on a port register's clock. The earliest ``clk``
+register is a held entry of the selector's line buffer 1 (``lookup.selector.buffers[1]``). The latest is
+``apb.free_prefetch_enable`` at SS and a valid bit of SQ group 2 at FF. The macro clock pins lie between 272.3 and
+355.9 ps at SS. Sign-off measures skew only among the port registers, against 5% of the period (55.6 ps at 900 MHz,
+50.0 ps at 1.0 GHz). Run r26 passes it at both grades with 48.7 ps, at the ``snoop_rsp_retry`` register, and setup
+and hold are met on the propagated tree. The tree takes 1.318 mW in walk-storm at 900 MHz, 26.1% of the standard-cell
+power and 9.4% of the total with the Liberty macro power, and 0.446 mW in idle. At 1.0 GHz it takes 1.432 mW in
+walk-storm and 0.495 mW in idle. These power figures are *estimates* (section Power).
 
 The timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the latency from the clock pin with the
-board driver left out: 211.6 and 341.7 ps for ``clk`` at SS, 120.5 and 195.7 ps at FF, 76.6 and 109.2 ps for ``pclk`` at
-SS and 45.5 and 58.4 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears the driver, and
-fails if they differ. With the constraints' BUFx2 driver the latency is 12.8 to 15.6 ps longer at SS and 6.2 to 7.1 ps
+board driver left out: 210.7 and 353.8 ps for ``clk`` at SS, 125.3 and 208.2 ps at FF, 76.5 and 108.7 ps for ``pclk`` at
+SS and 45.8 and 57.5 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears the driver, and
+fails if they differ. With the constraints' BUFx2 driver the latency is 13.2 to 15.9 ps longer at SS and 6.3 to 7.3 ps
 at FF for ``clk``, so the core must time the clock pins with its own driver and edge rate. Against release 1.1 (136.95
-to 412.75 ps at SS) the greatest latency is 71 ps shorter and the spread 146 ps narrower. The figures of this section
-are release 1.2's (run r25), at 900 MHz where they depend on the clock, until the release 1.3 run replaces them.
+to 412.75 ps at SS) the greatest latency is 59 ps shorter and the spread 133 ps narrower.
 
 Contracts of the surrounding blocks
 -----------------------------------
@@ -253,7 +255,8 @@ turn, a run with a stuck-at-0 and one with a stuck-at-1 planted in that macro's 
 ``bist_fail`` high and exactly that macro's bit set in BIST_STATUS. It also reads BIST_STATUS around ``rst_n`` alone
 and ``presetn`` alone, each during a run and after one, around ``bist_mode`` lowered before ``bist_done``, and around
 ``bist_mode`` lowered just as the engine's done rises. Sign-off runs it on the final netlist from three random starts
-and from all ones. It passed on the final netlists of run r21 (release 1.1) and run r25 (release 1.2).
+and from all ones. It passed on the final netlists of run r21 (release 1.1), run r25 (release 1.2) and run r26
+(release 1.3).
 
 Scan test
 ---------
@@ -262,7 +265,7 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
 ``scan_en`` low at the functional periods. Every flop except the four of the two reset synchronizers is scanned.
 ``scan_in[i]`` feeds chain i and chain i ends at ``scan_out[i]``.
 
-.. list-table:: Scan chains of run r25 (release 1.2)
+.. list-table:: Scan chains of run r26 (release 1.3)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -281,22 +284,23 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
 
 The 16 chains hold 8,401 flops, so a pattern takes 554 shift cycles (5.54 us at 10 ns) and its capture cycles. No
 ATPG pattern set is delivered, and no fault coverage has been computed. ``scripts/scan_shift.py`` shifted a pattern
-through every chain of run r25's final netlist.
+through every chain of run r26's final netlist.
 
 Power
 -----
 
 Power comes from ``scripts/power.py`` (``make power``) at the typical corner (TT, 0.7 V, 25 C) on the final netlist
 with its extracted parasitics. The activity is that of a zero-delay simulation of the final netlist under the
-testbench runs ``test=walk_storm``, ``test=partial_load`` and ``test=idle``, each over a window of 1,000 ``clk``
-cycles once the workload has settled, and it annotates every cell pin. The clock tree column holds the tree buffers
-and clock gates. The registers' own clock-pin power is in the sequential column.
+testbench runs ``test=walk_storm``, ``test=partial_load`` and ``test=idle`` with ``clk`` at the grade's period, each
+over a window of 1,000 ``clk`` cycles once the workload has settled, and it annotates every cell pin. The clock tree
+column holds the tree buffers and clock gates. The registers' own clock-pin power is in the sequential column.
 
-.. list-table:: Power at TT in mW, run r25 (release 1.2)
+.. list-table:: Power at TT in mW, run r26 (release 1.3)
    :header-rows: 1
-   :widths: 16 14 10 10 12 9 10 10 9
+   :widths: 14 9 14 9 10 12 8 9 9 8
 
    * - Workload
+     - Grade
      - Window (ns)
      - Clock tree
      - Sequential
@@ -306,56 +310,109 @@ and clock gates. The registers' own clock-pin power is in the sequential column.
      - Macros (Liberty)
      - Total
    * - walk-storm
+     - 900 MHz
      - 821.6 to 1,932.6
-     - 1.309
-     - 1.707
-     - 1.915
-     - 0.020
-     - 4.951
+     - 1.318
+     - 1.709
+     - 1.988
+     - 0.032
+     - 5.046
      - 9.003
-     - 13.954
+     - 14.049
    * - partial load
+     - 900 MHz
      - 821.6 to 1,932.6
-     - 0.654
-     - 0.555
-     - 0.453
-     - 0.022
-     - 1.684
+     - 0.676
+     - 0.557
+     - 0.469
+     - 0.035
+     - 1.738
      - 2.147
-     - 3.831
+     - 3.885
    * - idle
+     - 900 MHz
      - 630.5 to 1,741.5
-     - 0.421
-     - 0.133
-     - 0.078
-     - 0.023
-     - 0.655
+     - 0.446
+     - 0.135
+     - 0.074
+     - 0.037
+     - 0.692
      - 1.160
-     - 1.816
+     - 1.852
+   * - walk-storm
+     - 1.0 GHz
+     - 755.5 to 1,755.5
+     - 1.432
+     - 1.846
+     - 2.181
+     - 0.032
+     - 5.492
+     - 9.878
+     - 15.370
+   * - partial load
+     - 1.0 GHz
+     - 755.5 to 1,755.5
+     - 0.746
+     - 0.600
+     - 0.503
+     - 0.035
+     - 1.884
+     - 2.213
+     - 4.098
+   * - idle
+     - 1.0 GHz
+     - 572.5 to 1,572.5
+     - 0.495
+     - 0.149
+     - 0.082
+     - 0.037
+     - 0.763
+     - 1.160
+     - 1.924
 
-Idle and partial load take 13.2% and 34.0% of the walk-storm standard-cell power, against the specification's 15% and
-40%. These are release 1.2's figures (run r25) at 900 MHz, until the release 1.3 run replaces them with figures at both
-grades. The macro figures come from the kit's typical-only fake SRAM views, so they and the totals are *estimates*. For
-the power grid the specification counts each macro at 4 mW when enabled and 0.3 mW when not, which gives 32.3 mW in
-walk-storm (eight macros enabled, stride bank 0 never), 24.9 mW in partial load and 2.7 mW in idle.
+Idle and partial load take 13.7% and 34.4% of the walk-storm standard-cell power at 900 MHz and 13.9% and 34.3% at
+1.0 GHz. The specification allows 15% and 40%, and release 1.3 holds idle to 14.5% at 900 MHz (Hedgehog-PMH
+Specification, section Power targets). Walk-storm leakage is 31.7 uW at 900 MHz and 32.0 uW at 1.0 GHz. The macro
+figures come from the kit's typical-only fake SRAM views, so they and the totals are *estimates*. For the power grid
+the specification counts each macro at 4 mW when enabled and 0.3 mW when not, which gives 32.3 mW in walk-storm
+(eight macros enabled, stride bank 0 never), 24.9 mW in partial load and 2.7 mW in idle at either grade.
 
-Sign-off's power check reads 47.97 mW for walk-storm (4.14 mW of cells and 43.83 mW of macros), of which 1.17 mW is
-the clock network. It averages over the whole ``test=walk_storm`` run of 3,625 ns, reset and ramp included, and adds
-the specification's 4 mW to each macro's Liberty power, whereas the table covers the steady window and gives the
-Liberty macro power alone.
+Sign-off's power check reads 48.05 mW for walk-storm at 900 MHz (4.22 mW of cells and 43.83 mW of macros), of which
+1.18 mW is the clock network, and 48.87 mW at 1.0 GHz (4.42 and 44.45 mW, clock network 1.25 mW). It averages over
+the whole ``test=walk_storm`` run (3,625 ns at 900 MHz, 3,424 ns at 1.0 GHz), reset and ramp included, and adds the
+specification's 4 mW to each macro's Liberty power, whereas the table covers the steady window and gives the Liberty
+macro power alone.
 
 Static IR drop
 --------------
 
-``scripts/ir.py`` (``make ir``) solves the grid of run r25 with OpenROAD's PDNSim at 1.25 times walk-storm power:
-4.95 mW of cells and 32.3 mW of macros counted as above, 46.56 mW in all, fed from the bump sites of the 50 um grid that
-fall on the die (11 for VDD and 12 for VSS, on M9). The worst drop is 8.03 mV (1.15%) on VDD, at a power pin of the
-sampling-table way macro ``lookup.sq.ways[1]`` in the southwest, and 9.65 mV (1.38%) on VSS, at a pin of the replay
-queue's register file at the north edge, against the specification's 3% (21 mV). In the standard-cell rows the drop
-stays between about 1 and 5 mV. The map is in runs/ir_map.png, drawn by ``scripts/ir_png.py`` from the 2 um bins of the
-solution, with the bump sites and the macro outlines. Since the macro loads are the specification's allowance and not a
-model of the macros, the figures are *estimates*. They are release 1.2's (run r25) at 900 MHz, until the release 1.3 run
-replaces them with the drop at both grades.
+``scripts/ir.py`` (``make ir``) solves the grid of run r26 with OpenROAD's PDNSim at 1.25 times walk-storm power at
+each grade, fed from the bump sites of the 50 um grid that fall on the die (11 for VDD and 12 for VSS, on M9). The
+macros are counted as above. At 1.0 GHz, the worst case, the load is 5.49 mW of cells and 32.3 mW of macros, 47.24 mW
+in all. The worst drop is 8.08 mV (1.15%) on VDD, at a power pin of the sampling-table way macro ``lookup.sq.ways[1]``
+in the southwest, and 9.68 mV (1.38%) on VSS, at a pin of the replay queue's register file at the north edge, against
+the specification's 3% (21 mV). In the standard-cell rows the drop stays between about 1 and 5 mV.
+
+.. list-table:: Static IR drop of run r26 at 1.25 times walk-storm power (*estimates*)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Grade
+     - Load (mW)
+     - Worst VDD drop
+     - Worst VSS drop
+   * - 1.0 GHz
+     - 47.24
+     - 8.08 mV (1.15%)
+     - 9.68 mV (1.38%)
+   * - 900 MHz
+     - 46.68
+     - 8.04 mV (1.15%)
+     - 9.66 mV (1.38%)
+
+The worst places are the same at both grades. The map of the 1.0 GHz solution is in runs/ir_map.png, drawn by
+``scripts/ir_png.py`` from the 2 um bins of the solution, with the bump sites and the macro outlines. Since the macro
+loads are the specification's allowance and not a model of the macros, the figures are *estimates*.
 
 Hand-off views
 --------------
@@ -426,11 +483,11 @@ Their arcs are those of the functional mode, and none depends on the period:
 at SS in the functional mode, both without OCV and uncertainty. It reads each clock-to-output table as an STA tool
 does, at the external load plus the output pin's own capacitance, which the model sets to the block's port net. Over
 all 760 inputs every setup arc equals flat timing. Over the 268 timed outputs at the constraints' 5 fF the model is
-slower than flat timing by 9.7 to 15.0 ps in run r25, because its base delay already holds the 5 fF that the
+slower than flat timing by 9.7 to 15.2 ps in run r26, because its base delay already holds the 5 fF that the
 constraints put on each port while the model was written. The table gives the worst bit of each port group in flat
 timing.
 
-.. list-table:: Slow timing model against flat timing of run r25, SS, functional mode
+.. list-table:: Slow timing model against flat timing of run r26, SS, functional mode
    :header-rows: 1
    :widths: 28 18 24 10 10 10
 
@@ -443,51 +500,51 @@ timing.
    * - West, L2 TLB
      - ``l2t_fill_ready``
      - setup to ``clk``, fall
-     - 217.6
-     - 217.6
+     - 99.1
+     - 99.1
      - 0.0
    * - West, L2 TLB
-     - ``l2t_fill_data[29]``
+     - ``l2t_fill_data[43]``
      - ``clk`` to output, rise
-     - 547.1
-     - 533.2
-     - +13.9
+     - 588.1
+     - 574.6
+     - +13.5
    * - East, cache and snoop
      - ``cache_req_ready``
      - setup to ``clk``, rise
-     - 137.0
-     - 137.0
+     - 40.3
+     - 40.3
      - 0.0
    * - East, cache and snoop
-     - ``cache_req_tag[0]``
+     - ``cache_req_tag[1]``
      - ``clk`` to output, fall
-     - 660.0
-     - 647.7
-     - +12.3
+     - 610.9
+     - 600.1
+     - +10.8
    * - North, load training and stores
      - ``st_wait_valid``
      - setup to ``clk``, fall
-     - 175.0
-     - 175.0
+     - 108.9
+     - 108.9
      - 0.0
    * - North, load training and stores
-     - ``st_wait_ready``
+     - ``st_rel_valid``
      - ``clk`` to output, rise
-     - 533.6
-     - 520.7
-     - +12.9
+     - 690.4
+     - 677.8
+     - +12.7
    * - South, APB and BIST
      - ``apb_paddr[3]``
-     - setup to ``pclk``, fall
-     - 446.6
-     - 446.6
+     - setup to ``pclk``, rise
+     - 433.7
+     - 433.7
      - 0.0
    * - South, APB and BIST
-     - ``apb_prdata[28]``
+     - ``apb_prdata[0]``
      - ``pclk`` to output, rise
-     - 298.8
-     - 284.8
-     - +14.0
+     - 311.2
+     - 296.9
+     - +14.2
 
 The margin shrinks as the load grows, fastest on the long port nets of the store unit's outputs (``st_rel_valid``
 had 10.9 fF of its own in run r17), and at 20 fF the worst output of run r17 was 1.4 ps optimistic. For loads well
@@ -513,7 +570,7 @@ hand:
   at their outlines and pins, and every macro timing, power and IR figure is an estimate.
 - LVS. The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and finds no short or
   open, but extracts no device.
-- DRC. The kit's deck runs over a sample of the die's windows (48 on run r25), and markers of the 16
+- DRC. The kit's deck runs over a sample of the die's windows (48 on run r26, at each grade), and markers of the 16
   rules that stock blocks also break are not judged.
 - The timing models carry neither OCV nor clock uncertainty, as stated under Hand-off views.
 - Equivalence is proved with ``scan_en`` and ``test_mode`` low. The scan path is checked by ``scripts/scan_shift.py``,
@@ -529,8 +586,8 @@ every macro timing and power figure is an *estimate*.
 
 Release 1.1 hands off the views of run r21, built at commit 996b515 and signed off with SIGNOFF PASS, also under
 ``--release``. They replace release 1.0's in full. The outline, pins and pin order are unchanged, and the timing
-models, parasitics and netlist are those of run r21's final database. The README's table of targets gives the
-figures that these views rest on, and runs/release-r25.rst gives them beside release 1.2's.
+models, parasitics and netlist are those of run r21's final database. runs/release-r25.rst gives the figures that
+these views rest on beside release 1.2's.
 
 Release 1.0 reads 0x504D4801 in ID. Its BIST_STATUS holds ``bist_done`` in bit 0 and ``bist_fail`` in bit 1, as on
 the pins, and reads 0 in bits 2 to 10, so it does not name the failing macro. It also has a known fault (review
@@ -542,5 +599,17 @@ transfer in those cycles.
 Release 1.2 hands off the views of run r25, made by ``make signoff`` from a clean checkout of commit 27f2f89 and
 signed off with SIGNOFF PASS, also under ``--release``, with every one of the project's own checks passing. It
 rebuilds the block from synthesis with a new clock tree and the function of release 1.1, so its netlist, parasitics
-and timing models replace release 1.1's in full, with the same outline, pins and pin order. The clock-tree, scan,
-power, IR and timing-model figures in these notes are run r25's.
+and timing models replace release 1.1's in full, with the same outline, pins and pin order.
+
+Release 1.3 hands off the views of run r26. Its flow stages were built by ``make`` from a clean clone of commit
+106b480, and sign-off and the project's own checks ran on that build at commit fc16e11, which changes no stage input.
+Both configurations, ``signoff/pmh.toml`` at 900 MHz and ``signoff/pmh_1ghz.toml`` at 1.0 GHz, give SIGNOFF PASS,
+also under ``--release``. The function, outline, pins and pin order are release 1.2's, but the block is placed and
+routed again on the 1.0 GHz constraints, so its netlist, parasitics and timing models replace release 1.2's in full.
+Release 1.3 is not signed off in full, because two of the project's own bounds are missed and stay pending:
+
+- The idle clock tree takes 0.446 mW at 900 MHz, against release 1.2's bound of 0.424 mW (an *estimate*).
+- At the tree stage the port registers lie 49.0 ps from the mean arrival, against 45 ps. Sign-off reads 48.7 ps
+  on the final tree, against its 50.0 ps at 1.0 GHz.
+
+The clock-tree, scan, power, IR and timing-model figures in these notes are run r26's.

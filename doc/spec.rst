@@ -491,7 +491,7 @@ from ICGx4 to ICGx5 (the same clock-pin load), and the last hold repair comes af
 changes after it. Global-route wires read TT slew at about 0.74 of this figure. Macro clock pins sit on the balanced tree with no deliberate skew: the PB read path needs none (section Timing
 budgets).
 
-.. list-table:: Insertion delay of the deepest path at SS, final database of run r25 (extracted wires, no OCV)
+.. list-table:: Insertion delay of the deepest path at SS, release 1.2 (run r25), extracted wires, no OCV
    :header-rows: 1
    :widths: 50 15 35
 
@@ -523,12 +523,14 @@ budgets).
      - 70
      - 357
 
-The latest register is a replacement-state register of PB group 2 at 357 ps, and the earliest a fill-data register of
-the lookup at 224 ps, so the spread is 133 ps. At the tree stage, on placement wires, the same tree read 383 ps and
-121 ps. The bound is 380 ps for the latest register and 150 ps for the spread. Port budgets count from the mean arrival
-of every register of the clock, and the port registers must lie within the skew limit of section Timing budgets. In
-run r25 the farthest lay 49.9 ps from the mean at the tree stage at SS with OCV and 45.8 ps at sign-off, and no delay
-buffer sits on a port register's clock.
+The table is release 1.2's. Its latest register is a replacement-state register of PB group 2 at 357 ps, and the
+earliest a fill-data register of the lookup at 224 ps, so the spread is 133 ps. Run r26 (release 1.3) builds the same
+tree on the placement at 1.0 GHz. Its latest register is ``apb.free_prefetch_enable`` at 369.7 ps and its earliest a
+held entry of the selector's line buffer 1 at 223.9 ps, so the spread is 145.8 ps. At the tree stage, on placement
+wires, it read 393.3 ps and 145.8 ps. The bound is 380 ps for the latest register and 150 ps for the spread. Port
+budgets count from the mean arrival of every register of the clock, and the port registers must lie within the skew
+limit of section Timing budgets. In run r26 the farthest lay 49.0 ps from the mean at the tree stage at SS with OCV and
+48.7 ps at sign-off, and no delay buffer sits on a port register's clock.
 
 Small changes to the tree have moved that figure by tens of picoseconds (39.9 to 91.3 ps over the tree trials of
 release 1.2), so every tree trial and the tree stage are judged against 45 ps at SS for the 1.0 GHz grade. A delay

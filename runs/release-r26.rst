@@ -242,6 +242,8 @@ Not run
 
 The flow stages were built at commit 106b480 and sign-off ran at fc16e11 in the same clone; the two commits differ in
 no stage input, but no single ``make signoff`` from an empty folder at fc16e11 was run. ``--release`` ran before the
-two misses were written into signoff/pending. The timing models were compared with flat timing by ``make
+two misses were written into signoff/pending. The own checks' release 1.3 bounds were committed (8c24654) at 17:59 UTC, as
+the run's detailed routing ended and before any timing or power figure of the routed database was read, and the limits and the
+1.0 GHz configuration were committed before the run began. The timing models were compared with flat timing by ``make
 model-arcs``; their core-level use was not run. Power and IR rest on typical-only SRAM views and on activity from a
 simulation without cell delays.
