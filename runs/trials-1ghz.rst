@@ -135,3 +135,48 @@ A level of the tree is 60 to 100 ps here, and rebuilding the levels after a move
 moving whole sinks overshoots by as much as it corrects. T3 and T4 were not kept in flow/cts.tcl. T2 comes nearest
 and improves every tree figure, but still misses 45 ps. The tree-stage bound stays open in signoff/pending with
 trial B's 49.0 ps, the tree of run r26.
+
+Idle tree
+---------
+
+Run r26's idle tree reads 0.446 mW at 900 MHz against release 1.2's bound of 0.424 mW. After the run, two tree
+trials on trial T2's settings tried fewer idle-running cells above the gates, judged by ``make tree-trial`` at
+1.0 GHz, where trial B's tree reads 0.522 mW in idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from T2
+     - Idle tree (mW)
+     - Insertion (ps)
+     - Skew (ps)
+     - Port registers (ps)
+   * - B
+     - (release 1.2's settings)
+     - 0.522
+     - 393.3
+     - 145.8
+     - 49.0
+   * - T2
+     - none
+     - 0.511
+     - 389.7
+     - 132.3
+     - 47.4
+   * - T6
+     - top branch buffers drive 12 sinks instead of 10
+     - 0.495
+     - 405.1
+     - 163.6
+     - 57.4
+   * - T7
+     - region drivers take 20 sinks instead of 16
+     - 0.505
+     - 403.7
+     - 168.6
+     - 56.3
+
+Both save idle power, T6 about 27 uW at 1.0 GHz, but move the balance as the larger drivers of release 1.2's trials
+did: insertion and skew pass their bounds at the tree stage no more than B, and the port registers move 7 to 8 ps
+further from the mean. Neither was routed.
