@@ -36,7 +36,7 @@ module pmh_apb (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h504D_4802;
-  localparam logic [2:0] BLOCKED_CYCLES = 3'd4;
+  localparam logic [2:0] BLOCKED_CYCLES = 3'd3;
   localparam int COUNTERS = 5;
 
   // clk-domain register index, address bits [5:2] above 0x100
@@ -44,6 +44,8 @@ module pmh_apb (
   localparam logic [3:0] INDEX_FDT_THRESHOLD = 4'h1;
   localparam logic [3:0] INDEX_STATUS = 4'h2;
 
+  logic        reset_notice;
+  logic        notice_returned;
   logic        clk_reset_seen;
   logic        pclk_reset_seen;
 
@@ -82,7 +84,6 @@ module pmh_apb (
   logic        serve;
   logic        response_clock;
   logic [31:0] response_data;
-  logic        response_error;
   logic [31:0] clk_read_data;
 
   logic        ctrl_clock;
@@ -93,11 +94,27 @@ module pmh_apb (
   logic [31:0] counter [COUNTERS];
 
   // reset of each domain as seen by the other
+  // a clk reset can be shorter than a pclk cycle, so it is held as a notice until the pclk side returns it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_notice <= 1'b1;
+    end else if (notice_returned) begin
+      reset_notice <= 1'b0;
+    end
+  end
+
   pmh_sync clk_reset_sync (
     .clk(pclk),
     .rst(1'b0),
-    .d(rst),
+    .d(reset_notice),
     .q(clk_reset_seen)
+  );
+
+  pmh_sync notice_return_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(clk_reset_seen),
+    .q(notice_returned)
   );
 
   pmh_sync pclk_reset_sync (
@@ -165,7 +182,7 @@ module pmh_apb (
     endcase
   end
 
-  // clk-domain accesses fail for a few cycles after a clk reset
+  // clk-domain accesses fail while the notice is seen and a few cycles after
   assign blocked = clk_reset_seen || blocked_count != '0;
 
   always_ff @(posedge pclk) begin
@@ -195,7 +212,7 @@ module pmh_apb (
       end else if (fail_request) begin
         apb_pslverr <= 1'b1;
       end else if (finish_request) begin
-        apb_pslverr <= response_error;
+        apb_pslverr <= 1'b0;
       end
       if (start && clk_address && !blocked) begin
         pending <= 1'b1;
@@ -275,9 +292,10 @@ module pmh_apb (
   end
 
   // clk side of the handshake
-  // a request still high from before a reset of this side is answered with an error, never served
+  // after a reset of either side, no request is served until the pclk side has returned the reset notice and its
+  // request is seen low, because a request raised before the reset is failed on the pclk side
   assign crossing_reset = rst || pclk_reset_seen;
-  assign serve = request_seen && !acknowledge;
+  assign serve = request_seen && !acknowledge && armed;
 
   always_ff @(posedge clk) begin
     if (crossing_reset) begin
@@ -287,7 +305,7 @@ module pmh_apb (
       acknowledge <= 1'b1;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
-      armed <= 1'b1;
+      armed <= !reset_notice && !notice_returned;
     end
   end
 
@@ -306,27 +324,22 @@ module pmh_apb (
     endcase
   end
 
+  // the response is held unchanged through a reset, since the pclk side may be taking it
   pmh_clock_gate response_gate (
     .clk(clk),
-    .enable(crossing_reset || serve),
+    .enable(serve),
     .test_enable(scan_en),
     .gated_clk(response_clock)
   );
 
   always_ff @(posedge response_clock) begin
-    if (crossing_reset) begin
-      response_data <= '0;
-      response_error <= 1'b0;
-    end else begin
-      response_data <= armed ? clk_read_data : '0;
-      response_error <= !armed;
-    end
+    response_data <= clk_read_data;
   end
 
   // configuration registers
   pmh_clock_gate ctrl_gate (
     .clk(clk),
-    .enable(rst || (serve && armed && held_write && held_index == INDEX_CTRL)),
+    .enable(rst || (serve && held_write && held_index == INDEX_CTRL)),
     .test_enable(scan_en),
     .gated_clk(ctrl_clock)
   );
@@ -344,7 +357,7 @@ module pmh_apb (
 
   pmh_clock_gate threshold_gate (
     .clk(clk),
-    .enable(rst || (serve && armed && held_write && held_index == INDEX_FDT_THRESHOLD)),
+    .enable(rst || (serve && held_write && held_index == INDEX_FDT_THRESHOLD)),
     .test_enable(scan_en),
     .gated_clk(threshold_clock)
   );

@@ -27,10 +27,6 @@ module pmh_stride
   logic [15:0]   port_pc;
   logic [35:0]   port_vpn;
 
-  logic          clear_clock;
-  logic          clearing;
-  logic [7:0]    clear_row;
-
   logic          bank_busy;
   logic          accept;
   logic          read_clock;
@@ -91,28 +87,9 @@ module pmh_stride
     port_vpn <= ld_vpn;
   end
 
-  // table clear after reset
-  // the macros power up with random rows, so every row is written invalid before training starts
-  pmh_clock_gate clear_gate (
-    .clk(clk),
-    .enable(rst || clearing),
-    .test_enable(scan_en),
-    .gated_clk(clear_clock)
-  );
-
-  always_ff @(posedge clear_clock) begin
-    if (rst) begin
-      clearing <= 1'b1;
-      clear_row <= '0;
-    end else begin
-      clearing <= clear_row != 8'hff;
-      clear_row <= clear_row + 8'd1;
-    end
-  end
-
   // event read
   assign bank_busy = read_valid && read_pc[8] == port_pc[8];
-  assign accept = port_valid && stride_enable && !clearing && !bank_busy;
+  assign accept = port_valid && stride_enable && !bank_busy;
 
   pmh_clock_gate read_gate (
     .clk(clk),
@@ -127,7 +104,7 @@ module pmh_stride
       event_train_drop <= 1'b0;
     end else begin
       read_valid <= accept;
-      event_train_drop <= port_valid && stride_enable && !clearing && bank_busy;
+      event_train_drop <= port_valid && stride_enable && bank_busy;
     end
   end
 
@@ -161,12 +138,13 @@ module pmh_stride
   end
 
   // bank access
-  assign bank_wdata = clearing ? '0 : updated;
+  // rows are not cleared after reset, since a row that was never written can start only a harmless prefetch walk
+  assign bank_wdata = updated;
 
   for (genvar bank = 0; bank < 2; bank++) begin : banks
-    assign bank_ce[bank] = clearing || (read_valid && read_pc[8] == 1'(bank)) || (accept && port_pc[8] == 1'(bank));
-    assign bank_we[bank] = clearing || (read_valid && read_pc[8] == 1'(bank));
-    assign bank_address[bank] = clearing ? clear_row : (read_valid && read_pc[8] == 1'(bank)) ? read_pc[7:0] : port_pc[7:0];
+    assign bank_ce[bank] = (read_valid && read_pc[8] == 1'(bank)) || (accept && port_pc[8] == 1'(bank));
+    assign bank_we[bank] = read_valid && read_pc[8] == 1'(bank);
+    assign bank_address[bank] = (read_valid && read_pc[8] == 1'(bank)) ? read_pc[7:0] : port_pc[7:0];
 
     pmh_sram_256x64 table_bank (
       .clk(clk),
