@@ -185,7 +185,7 @@ Memory BIST procedure
 Memory BIST runs with both clocks at their functional periods and both resets released:
 
 1. Hold ``test_mode`` and ``scan_en`` low and keep the cache, L2 TLB, store unit and training stream idle.
-2. Raise ``bist_mode`` and keep it high. The ``clk`` domain is held in reset, and March C- runs over all nine macros
+2. Raise ``bist_mode`` and keep it high. The function is held in reset, and March C- runs over all nine macros
    in parallel.
 3. Wait for ``bist_done``. In the testbench run ``test=mbist`` it rises 288 ``pclk`` cycles (2.88 us, about 2,590
    ``clk`` cycles at 900 MHz) after ``bist_mode``. At 1.0 GHz the run takes as many ``clk`` cycles, about 2.6 us. A
@@ -193,8 +193,8 @@ Memory BIST runs with both clocks at their functional periods and both resets re
 4. Read BIST_STATUS over APB until bit 0 reads 1, a few ``pclk`` cycles after ``bist_done`` rises. Bit 1 is then
    high if any macro read a wrong value, and bits 2 to 10 name the failing macros (table below).
 5. Lower ``bist_mode`` once BIST_STATUS bit 0 reads 1, not once ``bist_done`` is seen, since lowering it clears the
-   result. ``bist_done`` and ``bist_fail`` clear within 8 ``pclk`` cycles, BIST_STATUS just after them, and the
-   ``clk`` domain leaves reset as after ``rst_n``.
+   result. ``bist_done`` and ``bist_fail`` clear within 8 ``pclk`` cycles, BIST_STATUS just after them. The
+   function leaves reset as after ``rst_n``, and the registers keep their values.
 
 .. list-table:: BIST_STATUS fail bits
    :header-rows: 1

@@ -220,7 +220,8 @@ section Timing budgets.
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``.
+     - APB clock, 10 ns, asynchronous to ``clk``. Only the APB port, BIST_STATUS, ``bist_done``, ``bist_fail`` and
+       scan chain 15 use it, so the function runs with it stopped.
    * - ``presetn``
      - in
      - 1
@@ -318,7 +319,7 @@ Request format
      - Virtual page number, linear address bits [47:12].
    * - [4:0]
      - id
-     - Request identifier, returned in the fill.
+     - Request identifier, returned in the fill. Not read for ROOT_LOW, which may carry any id.
 
 .. list-table:: Request operations
    :header-rows: 1
@@ -579,7 +580,8 @@ Free prefetching
 When a 4 KB leaf line arrives by plain read in any walk, and free prefetch is enabled (CTRL bit 1), the up to seven
 neighbouring entries with P set become PB or SQ candidates. The neighbour at word *j* of a line whose requested entry
 is at word *i* = vpn[2:0] has free distance *j* - *i* and vpn {vpn[35:3], *j*}. A free-distance counter above
-FDT_THRESHOLD sends it to the PB, otherwise to the SQ. In a prefetch walk the target entry itself also goes to the PB.
+FDT_THRESHOLD sends it to the PB, otherwise to the SQ. In a prefetch walk the target entry goes to the PB whatever
+CTRL bit 1 holds.
 A PB entry holds the neighbour's frame, its effective RW, US and NX (the walk's upper levels and the neighbour), G,
 PAT, PCD, PWT and D, and an A flag that is set only when the neighbour and every upper level had A set.
 
@@ -688,6 +690,8 @@ The store unit must keep these rules:
 * It keeps each store until its release and raises the fault itself when ``st_rel_fault`` is set.
 * ``st_rel_ready`` may stay low for any time. The head then waits and the queue fills behind it.
 * While ``rst_n`` is low it drops every outstanding wait.
+* It has no dirty-wait unreleased when a ROOT_HIGH is sent, and sends none until its acknowledge, since a walk uses the
+  root frame current when it starts.
 
 Training stream
 ---------------
@@ -697,11 +701,13 @@ ld_pc[15:9]. A row holds a valid bit, the tag, the last vpn, a signed 16-bit str
 reads its row and writes it back in the next cycle, so an event to a bank that writes back in that cycle is dropped
 and counted in TRAIN_DROP_COUNT. Of two events to one bank in consecutive cycles, the second is dropped.
 
-On a tag hit the new stride is vpn minus the last vpn, kept to its low 16 bits. If it equals the stored stride and is
-not zero, the confidence rises by one, saturating at 3. Otherwise the confidence becomes 0 and the stored stride takes
-the new value. The last vpn becomes vpn. When the confidence after the update is 2 or more, a prefetch walk for vpn plus
-the sign-extended stride (modulo 2\ :sup:`36`) enters a 4-entry prefetch queue, or is dropped when the queue is full or
-a drain is in progress. On a tag miss the row is written with the new tag, the vpn, stride 0 and confidence 0.
+On a tag hit the new stride is vpn minus the last vpn, kept to its low 16 bits. If vpn equals the last vpn plus the
+sign-extended stored stride (modulo 2\ :sup:`36`) and the stride is not zero, the confidence rises by one, saturating
+at 3, so a delta outside the signed 16-bit range never raises it. Otherwise the confidence becomes 0 and the stored
+stride takes the new value. The last vpn becomes vpn. When the confidence after the update is 2 or more, a prefetch
+walk for vpn plus the sign-extended stride (modulo 2\ :sup:`36`) enters a 4-entry prefetch queue, or is dropped when
+the queue is full or a drain is in progress. On a tag miss the row is written with the new tag, the vpn, stride 0 and
+confidence 0.
 
 Prefetch walks are not checked against the PB or against walks in flight. With CTRL bit 0 clear, events are ignored
 and not counted, and the prefetch queue stays empty. The stride table is not cleared by reset, so until a row is
@@ -930,8 +936,8 @@ Raising ``bist_mode`` (with ``test_mode`` and ``scan_en`` low) runs March C- (up
 down r1 w0, up r0) over all nine macros in parallel. ``bist_mode`` is synchronized into ``clk`` and holds the
 function in reset for as long as it is high. ``l2t_req_ready`` and ``st_wait_ready`` are then low and no cache request
 is made. The core must hold the L2 TLB, store unit, cache responses, snoops and training stream idle during the run,
-and treat its end like the end of a ``clk`` reset. The ``clk``-domain registers read as during a ``clk`` reset
-(accesses end with ``apb_pslverr``), and the ``pclk``-domain registers answer normally.
+and treat its end like the end of a ``clk`` reset. The APB registers of both domains keep their values and answer
+normally during the run and after it.
 
 A run takes ten operations at each of 256 addresses, about 2,600 ``clk`` cycles. ``bist_done`` then rises, with
 ``bist_fail`` high if any macro read a wrong value. Both stay until ``bist_mode`` falls and are then cleared. They are
@@ -1025,7 +1031,9 @@ Test modes
      - 1
      - ``clk`` 1.111 ns drives the macros.
 
-With ``test_mode`` high both domains take their reset straight from the pin, without the synchronizers. With
+With ``test_mode`` high both domains take their reset straight from the pin, without the synchronizers, so a domain
+is in reset at every edge at which its pin is low, and the first edge with the pin high is its first functional edge.
+With
 ``scan_en`` high every clock gate is open and every scanned flop shifts. The reset synchronizer flops are not scanned.
 
 Requests that meet
@@ -1063,6 +1071,9 @@ is correct and the bench accepts both.
    * - A lookup hits both the PB and the SQ.
      - Both entries are freed. Only the counter of the PB entry's distance rises, and none when that entry is a
        prefetch target.
+   * - Two walks offer one vpn to the SQ.
+     - Both may be held, one in each way. A lookup that matches both frees both, counts one SQ hit and raises the
+       counter of the entry in way 0.
    * - A dirty-wait for vpn V while a dirty walk for V is in flight.
      - Joins it if the walk has not issued its final request, otherwise becomes walk-needed and gets its own replay
        walk.

@@ -380,7 +380,7 @@ Each reset pin enters a two-flop ``pmh_reset_sync`` of its own domain, asserted 
 synchronously. The rest of the logic uses a synchronous active-high reset from it, because ASAP7 has no scan flop with
 an asynchronous reset. In ``test_mode`` both resets come straight from their pins. The functional reset of the ``clk``
 domain is the synchronized ``rst_n`` or the synchronized ``bist_mode``, so a BIST run holds the function idle. The
-BIST engine alone takes the synchronized ``rst_n`` without ``bist_mode``.
+BIST engine and the APB registers take the synchronized ``rst_n`` without ``bist_mode``.
 
 The two-flop ``pmh_sync`` that brings ``bist_mode`` into ``clk`` (``bist_mode_sync_stage``) has no reset. It follows
 the pin through a reset of the ``clk`` domain, so the function stays in reset from ``rst_n`` through a whole BIST run.
@@ -395,7 +395,7 @@ when either reset is seen. The held data is qualified by the request, so its own
 
 ``pclk`` to ``clk`` accesses use a four-phase level handshake through ``pmh_sync``, idle low on both sides, with the
 address and data held. The ``clk`` side does the read or write and returns read data, counters included, with the
-acknowledge. While the ``pclk`` side sees the ``clk`` domain in reset (including a BIST run), and for 4 ``pclk``
+acknowledge. While the ``pclk`` side sees the ``clk`` domain in reset, and for 4 ``pclk``
 cycles after, an access to a ``clk``-domain register ends with ``apb_pslverr`` and is never replayed. ``bist_mode``
 enters ``clk`` through ``pmh_sync``, and the engine's done and fail bits return to ``pclk`` the same way. The fail
 map crosses as data qualified by the synchronized done (see Memory BIST).
