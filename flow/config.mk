@@ -40,6 +40,9 @@ export FLOORPLAN_MACRO_HALO = 2.0
 export FLOORPLAN_GAP = 15.0
 export FLOORPLAN_KEEPOUT = 20.0
 export FLOORPLAN_TAP_DISTANCE = 25
+# release 1.2's core, so that the outline, pins and macro places of the abstract that the core's floorplan holds stay
+# as they are when the netlist changes; empty, the core follows from the utilization
+export FLOORPLAN_CORE = 162.324 135.270
 
 # pdn
 export PDN_BUMP_PITCH = 50.0

@@ -146,7 +146,7 @@ proc blocked_area {placed width height halo keepout} {
   return [union_area $rects]
 }
 
-# core size: cells at the target utilization of the area left by macros, halos and keep-out
+# core size: cells at the target utilization of the area left by macros, halos and keep-out, unless the core is given
 set target [expr {$cell_area / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
 set aspect $::env(FLOORPLAN_ASPECT)
 set height 143.0
@@ -165,6 +165,15 @@ while {$utilization < $::env(FLOORPLAN_UTILIZATION)} {
   set placed [corners $macros $width $height]
   set blocked [blocked_area $placed $width $height $halo $keepout]
   set utilization [expr {100.0 * $cell_area / ($width * $height - $blocked)}]
+}
+
+# a core that the block's abstract fixes overrides the size found above, and its utilization is reported as it is
+if {$::env(FLOORPLAN_CORE) ne ""} {
+  lassign $::env(FLOORPLAN_CORE) width height
+  set placed [corners $macros $width $height]
+  set blocked [blocked_area $placed $width $height $halo $keepout]
+  set utilization [expr {100.0 * $cell_area / ($width * $height - $blocked)}]
+  puts [format "core %.3f x %.3f um fixed, utilization %.2f%%" $width $height $utilization]
 }
 
 # every macro inside the core and clear of the others
