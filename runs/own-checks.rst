@@ -24,6 +24,20 @@ kept, and failed as it should. The clean runs are those of r1 to r6.
    * - scripts/check_floorplan.tcl
      - r1's database, whose east port strip is under the gap limit
      - ``FAIL east port strip 13.95 um / 13.95 um wide, under the 15.0 um gap limit, so it takes no cells``
+   * - scripts/check_floorplan.tcl, targets held fixed
+     - ``FLOORPLAN_KEEPOUT = 10``: the floorplan stage rebuilt with it from the scan database of commit 534e502, and
+       the check run with that floorplan database standing for the placed one (no grid or placement run on it)
+     - ``FAIL floorplan settings``, ``FLOORPLAN_KEEPOUT is 10, target 20.0``, and ``FAIL keep-out`` with the row end
+       caps that the smaller keep-out left in the 20 x 20 um corner; the check then stopped at the supply straps,
+       which a floorplan database does not have
+   * - scripts/check_floorplan.tcl, targets held fixed
+     - ``FLOORPLAN_UTILIZATION = 60`` and, in a second run, ``FLOORPLAN_ASPECT = 1.3``, each on the floorplan
+       database of commit b3f40d7 as committed; the floorplan stage itself stops on both with the core left free,
+       at 60% on the pin table (``cache_req_addr[0] ... does not end on the edge of the die``) and at 1.3 on the
+       macro overlap
+     - ``FAIL floorplan settings`` with ``FLOORPLAN_UTILIZATION is 60, target 54.0`` and
+       ``FLOORPLAN_ASPECT is 1.3, target 1.2``; with the settings as committed, ``PASS floorplan settings`` and
+       ``PASS utilization 53.91% and aspect 1.200``
    * - scripts/check_floorplan.tcl, pins against the table
      - A copy of ``flow/pins.csv`` with ``l2t_req_valid`` one M4 track higher (y 30,960 nm for 30,912), as
        ``PIN_TABLE`` to ``make check-floorplan`` on the placed database of the release 1.2 netlist

@@ -110,11 +110,26 @@ set plan {
   {pdc_data fakeram7_64x256 walk.pdc.data_ram.* 119 40 R0}
 }
 
+# targets of the specification, held fixed so that a change of the flow's settings cannot move them
+set target_utilization 54.0
+set target_aspect 1.2
+set target_keepout_um 20.0
+
+# the flow's own settings
+set problems {}
+foreach {name target} [list FLOORPLAN_UTILIZATION $target_utilization FLOORPLAN_ASPECT $target_aspect \
+                         FLOORPLAN_KEEPOUT $target_keepout_um] {
+  if {$::env($name) != $target} {
+    lappend problems "$name is $::env($name), target $target"
+  }
+}
+result "floorplan settings" flow/config.mk $problems
+
 # utilization at floorplan: cells after the scan swap over the core less macros with halos and the keep-out
 set block [open_block $floorplan_db]
 set core [$block getCoreArea]
 set halo [expr {round($::env(FLOORPLAN_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
-set keepout [expr {round($::env(FLOORPLAN_KEEPOUT) * [$block getDbUnitsPerMicron])}]
+set keepout [expr {round($target_keepout_um * [$block getDbUnitsPerMicron])}]
 set cell_area 0.0
 set rects [list [list [expr {[$core xMax] - $keepout}] [$core yMin] [$core xMax] [expr {[$core yMin] + $keepout}]]]
 foreach inst [$block getInsts] {
@@ -150,12 +165,12 @@ for {set y [$core yMin]} {$y < [$core yMax]} {incr y $raster} {
 set free [expr {[$core dx] * double([$core dy]) - $blocked}]
 set utilization [expr {100 * $cell_area / $free}]
 set problems {}
-if {abs($utilization - $::env(FLOORPLAN_UTILIZATION)) > 0.5} {
-  lappend problems [format "utilization %.2f%%, target %s%%" $utilization $::env(FLOORPLAN_UTILIZATION)]
+if {abs($utilization - $target_utilization) > 0.5} {
+  lappend problems [format "utilization %.2f%%, target %s%%" $utilization $target_utilization]
 }
 set aspect [expr {[$core dx] / double([$core dy])}]
-if {abs($aspect - $::env(FLOORPLAN_ASPECT)) > 0.01} {
-  lappend problems [format "core aspect %.3f, target %s" $aspect $::env(FLOORPLAN_ASPECT)]
+if {abs($aspect - $target_aspect) > 0.01} {
+  lappend problems [format "core aspect %.3f, target %s" $aspect $target_aspect]
 }
 set floorplan_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
@@ -234,7 +249,7 @@ result "macro positions, orientation and pin tracks" $placed_db $problems
 
 # the east port strip, between the macros and the core edge above the keep-out, stays open to cells
 set problems {}
-set keepout_top [expr {[$core yMin] + round($::env(FLOORPLAN_KEEPOUT) * $micron)}]
+set keepout_top [expr {[$core yMin] + round($target_keepout_um * $micron)}]
 set east_edge [$core xMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] > $keepout_top} {
@@ -248,7 +263,7 @@ if {$strip < $::env(FLOORPLAN_GAP)} {
 result "east port strip [format %.2f $strip] um" $placed_db $problems
 
 # keep-out: no cell, a placement blockage and M1 to M4 obstructions over the south-east corner
-set keepout [expr {round($::env(FLOORPLAN_KEEPOUT) * $micron)}]
+set keepout [expr {round($target_keepout_um * $micron)}]
 set corner [odb::Rect]
 $corner init [expr {[$core xMax] - $keepout}] [$core yMin] [$core xMax] [expr {[$core yMin] + $keepout}]
 set problems {}
