@@ -86,7 +86,8 @@ finding.
      - A toggle handshake replays a held APB write after a ``clk`` reset alone, and the first access after release
        completes at once with stale data.
      - Four-phase level handshake, idle low, reset by either reset. Accesses to ``clk``-domain registers end with
-       ``apb_pslverr`` during that reset and 4 ``pclk`` cycles after, and are never replayed.
+       ``apb_pslverr`` while the ``pclk`` side sees that reset, which the ``clk`` side holds until the ``pclk`` side has
+       seen it, and 3 ``pclk`` cycles after, and are never replayed.
      - ``reset_main``, ``apb``
    * - R9
      - moderate

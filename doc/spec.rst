@@ -389,14 +389,22 @@ during a run, and ``l2t_req_ready`` and ``st_wait_ready`` would be high at the t
 the release (review finding R27). A reset of the ``clk`` domain lasts at least two ``clk`` edges, in which the
 synchronizer takes the pin's value, so its output is known when the function leaves reset.
 
-Each domain takes the other domain's synchronized reset through a two-flop ``pmh_sync`` of its own clock, so that
-assertion is synchronous in the receiving domain too. The request and acknowledge registers of every crossing are reset
-when either reset is seen. The held data is qualified by the request, so its own reset value is never seen.
+The ``clk`` side takes the synchronized ``presetn`` through a two-flop ``pmh_sync``. A ``pclk`` reset lasts at
+least one ``pclk`` cycle, nine ``clk`` cycles, so it is always seen. A ``clk`` reset can be shorter than a ``pclk``
+cycle, so it sets a reset notice in the ``clk`` domain, which the ``pclk`` side takes through a two-flop ``pmh_sync``
+and returns through another. The notice stays set until the returned copy is seen, so every ``clk`` reset reaches the
+``pclk`` side. The request and acknowledge registers of the crossing are reset when either reset is seen. The held
+address and data are qualified by the request, and the read data by the acknowledge, so their own values outside
+those phases are never used.
 
 ``pclk`` to ``clk`` accesses use a four-phase level handshake through ``pmh_sync``, idle low on both sides, with the
 address and data held. The ``clk`` side does the read or write and returns read data, counters included, with the
-acknowledge. While the ``pclk`` side sees the ``clk`` domain in reset, and for 4 ``pclk``
-cycles after, an access to a ``clk``-domain register ends with ``apb_pslverr`` and is never replayed. ``bist_mode``
+acknowledge. While the ``pclk`` side sees the reset notice, and for 3 ``pclk`` cycles after, an access to a
+``clk``-domain register ends with ``apb_pslverr`` and is never replayed. After a reset of either side the ``clk`` side
+serves no request until the notice has been returned and taken back and the request is seen low, because the ``pclk``
+side fails and withdraws a request that was waiting when it saw the reset. The read data register is loaded only when a
+request is served and is left alone by both resets, so an acknowledge that crosses back around a reset returns the
+value that was read. ``bist_mode``
 enters ``clk`` through ``pmh_sync``, and the engine's done and fail bits return to ``pclk`` the same way. The fail
 map crosses as data qualified by the synchronized done (see Memory BIST).
 
@@ -665,7 +673,9 @@ Outline
 
 The outline is a rectangle, 1.2 wide to 1 high. Starting utilization is the standard-cell area after the scan-flop
 swap, at floorplan, over the core area less the macros with their halos and the keep-out, and it must be 54%. The
-first synthesis fixes the figures below, and the arrangement is kept.
+first synthesis fixes the figures below, and the arrangement is kept. The core is now held at release 1.2's
+162.324 x 135.270 um (die 164.484 x 137.430 um), the outline of the abstract that the core's floorplan holds, and the
+floorplan check holds the utilization at it within half a point of 54%.
 
 .. list-table:: Core size
    :header-rows: 1
