@@ -77,8 +77,13 @@ reason = "presetn is asynchronous at the pin and enters its own two-flop reset s
 
 [[crossing]]
 scheme = "reset"
-from = ["apb_reset_sync.second", "main_reset_sync.second"]
-reason = "each domain takes the other's synchronized reset through two plain flops of its own clock"
+from = ["apb_reset_sync.second"]
+reason = "the pclk domain's synchronized reset enters the clk domain through two plain flops of clk; it stays high for at least one pclk cycle, nine clk cycles, so every pclk reset is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.clk_reset_sync.d", "apb.clk_reset_seen"]
+reason = "every clk reset sets the reset notice (apb.reset_notice, named by the synchronizer input that it drives), which enters pclk through two flops and returns to clk through two more; the notice is cleared only once its returned copy is seen, so a clk reset shorter than a pclk cycle still reaches the pclk side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,8 +102,8 @@ reason = "the engine's fail map is final a clk cycle before its done rises and c
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb.response_data", "apb.response_error"]
-reason = "read data and error held by the clk side from before the acknowledge rises until the request falls; the pclk side takes them only when the synchronized acknowledge is high"
+from = ["apb.response_data"]
+reason = "read data loaded by the clk side only when it serves a request and left alone by both resets, so it holds from before the acknowledge rises until the next request is served, which waits for the request to fall and rise again; the pclk side takes it only when the synchronized acknowledge is high"
 
 # design review finding R19: a walker's start gate enabled while its parent, the control gate, is closed changes
 # nothing that an output shows, and only the RTL's assertion catches it
