@@ -97,6 +97,21 @@ proc gate_sinks {gate} {
 # clock stops at the gate in idle
 # any other gate is cloned beside its flops, each clone driving one local group directly
 set gate_cell [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+
+# gates behind another gate go first, so that their clones are in place when the parent groups its sinks, and a
+# parent's local buffers never hide them
+set child_gates {}
+set top_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    dict set child_gates [$inst getName] 1
+  } else {
+    lappend top_gates $inst
+  }
+}
+
 set macro_gates {}
 set whole {}
 set clones 0
@@ -134,9 +149,7 @@ proc add_buffer {cell prefix parent sinks {fixed 0}} {
   $buffer setPlacementStatus PLACED
   return [list [$buffer findITerm A] $x $y]
 }
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gate $inst
+foreach gate [concat [lmap name [dict keys $child_gates] {$block findInst $name}] $top_gates] {
   incr gate_count
   $gate swapMaster $gate_cell
   set sinks [gate_sinks $gate]
@@ -167,8 +180,7 @@ foreach inst [$block getInsts] {
     }
   }
   # a gate behind another gate is cloned beside its flops, so that the tree below the parent has one gate level
-  set parent [[[$gate findITerm CLK] getNet] getFirstOutput]
-  set child [expr {$parent ne "NULL" && [string match ICG* [[[$parent getInst] getMaster] getName]]}]
+  set child [dict exists $child_gates [$gate getName]]
   set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
   if {$enable_slack >= $::env(CTS_WHOLE_GATE_SLACK) && !$port_register && !$child} {
     lappend whole $gate
@@ -208,7 +220,24 @@ foreach inst [$block getInsts] {
     incr index
 
     if {$child} continue
-    foreach local [split_by_location $group $::env(CTS_GATE_FANOUT) [expr {$::env(CTS_GATE_DIAMETER) * $micron}]] {
+    set registers {}
+    set upper {}
+    foreach sink $group {
+      if {[string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+        lappend upper $sink
+      } else {
+        lappend registers $sink
+      }
+    }
+    set children [llength $upper]
+    foreach local [split_by_location $registers $::env(CTS_GATE_FANOUT) [expr {$::env(CTS_GATE_DIAMETER) * $micron}]] {
+      lappend upper [add_buffer $::env(CTS_GATE_BUFFER) gated_leaf $clone_net $local]
+      incr gated_leaves
+    }
+
+    # a parent's own registers take a second buffer, so that they sit as deep as the flops of its child gates
+    if {!$children} continue
+    foreach local [split_by_location $upper $::env(CTS_GATE_FANOUT) [expr {$::env(CTS_GATE_DIAMETER) * $micron}]] {
       add_buffer $::env(CTS_GATE_BUFFER) gated_leaf $clone_net $local
       incr gated_leaves
     }
