@@ -67,7 +67,7 @@ export STITCH_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # drives a buffer beside each group, so that fewer gates load the ungated tree and no flop hangs on a long gated wire
 export CTS_CLONE_FANOUT = 72
 export CTS_CLONE_DIAMETER = 60
-export CTS_GATE_FANOUT = 32
+export CTS_GATE_FANOUT = 24
 export CTS_GATE_DIAMETER = 30
 export CTS_GATE_BUFFER = BUFx4_ASAP7_75t_R
 # flops under one clone of a gate behind another gate, which drives them without a buffer
