@@ -180,3 +180,62 @@ trials on trial T2's settings tried fewer idle-running cells above the gates, ju
 Both save idle power, T6 about 27 uW at 1.0 GHz, but move the balance as the larger drivers of release 1.2's trials
 did: insertion and skew pass their bounds at the tree stage no more than B, and the port registers move 7 to 8 ps
 further from the mean. Neither was routed.
+
+Tree on the repaired RTL
+------------------------
+
+Commit 534e502 mends three RTL faults of release 1.3 (the stride table sweep after reset and the APB crossing
+around a short ``clk`` reset), which removes the sweep's counter and muxes from the stride unit and adds three flops
+to the APB crossing. Placed at 1.0 GHz with the core held at release 1.2's size (b3f40d7), the netlist reads -0.5 ps
+of setup, TNS -0.6 ps, hold +3.1 ps and 43,591 cells at placement, against +1.1 ps and 43,687 cells for trial B. The trials below start from that stitched database and are
+judged by ``make tree-trial`` at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Stage figure (ps)
+     - Insertion (ps)
+     - Skew (ps)
+     - Port registers (ps)
+     - Idle tree (mW)
+   * - T2n
+     - T2's 32 flops a local group, flow/cts.tcl as in r26
+     - 105.4
+     - 436.6
+     - 272.3
+     - 94.3
+     - not read
+   * - T8
+     - T2n with the child gates cloned first (f4de89c)
+     - 79.1
+     - not read
+     - not read
+     - not read
+     - not read
+   * - T9
+     - T8 at 24 flops a group, release 1.2's setting
+     - 48.1
+     - 381.1
+     - 128.0
+     - 46.3
+     - 0.514
+
+T2n's 272 ps of skew comes from one gate. The enable of ``lookup.fill_pointer_gate`` has 90.7 ps of slack at this
+placement, under the 150 ps that keeps a gate whole, so the gate was cloned like a top gate. The tree stage met it
+before its eight child gates (``lookup.fills[*].fill_gate``) and gave it local buffers, after which the children,
+driven by a buffer, no longer counted as children and were cloned as top gates with local buffers of their own. Its
+own registers (``lookup.fill_count``) then sat two cells below it at 180 ps and the fill entries four cells below at
+up to 437 ps::
+
+    clk SS: sinks 8295 registers + 10 macro pins; insertion 164.3..436.6 ... global skew 272.3
+      earliest lookup.fill_count[2]$_SDFF_PP0_/CLK, latest lookup.out_next[56]$_DFF_P_/CLK
+
+Commit f4de89c finds the child gates before any gate is touched and clones them first, so a cloned parent groups its
+children's clones, and gives the parent's own registers a second local buffer, so that they sit three cells down like
+the flops of its children. A first version that hung the child gates on the parent's clone without a buffer put 64
+child clones on one net and read 453 ps of own delay under the gate, and was not kept. With the fix, 32 flops a
+group (T8) balanced worse than 24 (T9) on this netlist, as the balance rounds settle differently, and T9 is the tree
+of run r27: every tree figure is better than run r26's tree at the tree stage (393.3, 145.8, 49.0 ps and 0.522 mW),
+but the port registers stay 1.3 ps beyond 45 ps and the idle tree above release 1.2's bound.
