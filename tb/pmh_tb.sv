@@ -208,8 +208,16 @@ module pmh_tb;
   );
 
   // training stream, one event a cycle at most
+  // ld_valid has no ready, so events wait out the first three edges after rst_n rises or bist_mode falls
+  int quiet_edges = 0;
+
   always @(posedge clk) begin
-    if (rst_n && load_queue.size() > 0) begin
+    if (!rst_n || bist_mode) begin
+      quiet_edges = 0;
+    end else if (quiet_edges < 3) begin
+      quiet_edges++;
+    end
+    if (quiet_edges == 3 && load_queue.size() > 0) begin
       load_event_t event_now;
       event_now = load_queue.pop_front();
       ld_valid <= 1'b1;
@@ -220,6 +228,21 @@ module pmh_tb;
       ld_valid <= 1'b0;
       ld_pc <= 16'(next_random(STREAM_TRAINING));
       ld_vpn <= 36'(next_random(STREAM_TRAINING));
+    end
+  end
+
+  // plain reads at the cache port by entry, while a test counts them
+  bit counting_reads = 1'b0;
+  int reads_of_entry [word_address_t];
+
+  always @(posedge clk) begin
+    if (counting_reads && rst_n && cache_req_valid === 1'b1 && cache_req_ready && cache_req_op == CACHE_READ) begin
+      word_address_t entry;
+      entry = {cache_req_addr, cache_req_word};
+      if (!reads_of_entry.exists(entry)) begin
+        reads_of_entry[entry] = 0;
+      end
+      reads_of_entry[entry]++;
     end
   end
 
@@ -279,6 +302,8 @@ module pmh_tb;
   // apb master
 
   // inputs change 1 ns after the pclk edge and outputs are sampled at the falling edge, clear of every edge
+  int apb_wait_states = 0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
     int waits;
@@ -304,6 +329,7 @@ module pmh_tb;
         break;
       end
     end
+    apb_wait_states = waits;
     rdata = apb_prdata;
     error = apb_pslverr;
     if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata))) begin
@@ -1085,6 +1111,10 @@ module pmh_tb;
     int widths [9];
     int map_bits [9];
     int hook;
+    logic [35:0] training;
+    logic [31:0] walks_before;
+    logic [31:0] drops_before;
+    longint started;
 
     watchdog_cycles = 80000;
     instances = '{"pb.tag_macro", "pb.data_macro", "pdc.tag_ram", "pdc.data_ram", "banks[0]", "banks[1]",
@@ -1094,6 +1124,24 @@ module pmh_tb;
     map_bits = '{0, 1, 6, 7, 4, 5, 2, 3, 8};
     bist_pass(9'd0, "clean");
     bist_clean_cycles = bist_run_cycles;
+
+    // stride training from the first edges allowed after a bist run, which keeps the counters
+    training = region(2, 5, 0);
+    map_range(training, 64, 100, 0, 100, UPPER);
+    apb_read(REG_PREFETCH_WALK_COUNT, walks_before);
+    apb_read(REG_TRAIN_DROP_COUNT, drops_before);
+    bist_start(started);
+    bist_wait_done(9'd0, "clean, then training", started, HOOK_NONE);
+    reads_of_entry.delete();
+    counting_reads = 1'b1;
+    fork
+      bist_stop(9'd0, "clean, then training");
+      begin
+        @(negedge bist_mode);
+        train_after_release(16'h35C1, training);
+      end
+    join
+    check_training(training, walks_before, drops_before, 1'b0, "training after a bist run");
     bist_rst_n_running();
     for (int m = 0; m < 9; m++) begin
       for (int value = 0; value < 2; value++) begin
@@ -1122,10 +1170,163 @@ module pmh_tb;
     wait_quiet(2000);
   endtask
 
+  // six events of pc at stride 3, one every third cycle from the fourth edge after a reset ends, then events of
+  // two other pcs of one bank on consecutive edges, of which the second is dropped
+  // the first of the two has another tag in the row of pc, so that it reads no row that the reset left undefined
+  task automatic train_after_release(input logic [15:0] pc, input logic [35:0] first);
+    @(posedge clk);
+    for (int i = 0; i < 6; i++) begin
+      repeat (i == 0 ? 1 : 3) @(posedge clk);
+      @(negedge clk);
+      train(pc, first + 36'(3 * i));
+    end
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    train(pc ^ 16'h0200, first + 36'd40);
+    train(pc ^ 16'h0024, first + 36'd41);
+  endtask
+
+  // with the row of pc undefined, its first three events may start up to three more prefetch walks
+  task automatic check_training(input logic [35:0] first, input logic [31:0] walks_before,
+                                input logic [31:0] drops_before, input bit row_known, input string what);
+    logic [31:0] walks;
+    logic [31:0] drops;
+    string reads_expected;
+    string rise_expected;
+    reads_expected = "at least 1";
+    rise_expected = "3 to 6";
+    if (row_known) begin
+      reads_expected = "1";
+      rise_expected = "3";
+    end
+    wait_cycles(300);
+    wait_quiet(2000);
+    counting_reads = 1'b0;
+
+    for (int k = 12; k <= 18; k += 3) begin
+      word_address_t leaf;
+      int reads;
+      leaf = path_address(first + 36'(k), 0);
+      reads = reads_of_entry.exists(leaf) ? reads_of_entry[leaf] : 0;
+      if (reads == 0 || (row_known && reads != 1)) begin
+        fail($sformatf("%s: %0d prefetch-walk reads of the leaf of %h (first vpn + %0d), expected %s", what, reads,
+                       first + 36'(k), k, reads_expected));
+      end
+    end
+
+    apb_read(REG_PREFETCH_WALK_COUNT, walks);
+    apb_read(REG_TRAIN_DROP_COUNT, drops);
+    if (walks - walks_before < 32'd3 || walks - walks_before > (row_known ? 32'd3 : 32'd6)) begin
+      fail($sformatf("%s: PREFETCH_WALK_COUNT rose from %0d to %0d, expected a rise of %s", what, walks_before, walks,
+                     rise_expected));
+    end
+    if (drops - drops_before != 32'd1) begin
+      fail($sformatf("%s: TRAIN_DROP_COUNT rose from %0d to %0d, expected a rise of 1", what, drops_before, drops));
+    end
+    note($sformatf("%s: %0d prefetch walks, %0d dropped events", what, walks - walks_before, drops - drops_before));
+  endtask
+
+  task automatic expect_ctrl_reset(input string what);
+    logic [31:0] data;
+    logic error;
+    apb_access(1'b0, REG_CTRL, 32'd0, data, error);
+    if (error || data != 32'd3) begin
+      fail($sformatf("%s: CTRL %s, expected 3", what, error ? "read ends with pslverr" : $sformatf("reads %h", data)));
+    end
+  endtask
+
+  // a write of 0 to CTRL set up at pclk edge S, with rst_n falling delay ns after S
+  task automatic apb_write_around_reset(input real delay, input int length);
+    string what;
+    what = $sformatf("write of 0 to CTRL, rst_n falling %.2f ns after its setup edge and low over %0d clk edges",
+                     delay, length);
+    apb_write(REG_CTRL, 32'd1);
+    fork
+      begin
+        logic [31:0] unused;
+        logic write_error;
+        apb_access(1'b1, REG_CTRL, 32'd0, unused, write_error);
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        #(delay);
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (9) @(posedge pclk);
+      end
+    join
+    expect_ctrl_reset(what);
+  endtask
+
+  // rst_n falls phase ns after pclk edge a and stays low over two clk edges, and a write of 0 to CTRL is set up
+  // at edge a + setup_edge, while the window is still open
+  task automatic apb_write_in_window(input real phase, input int setup_edge);
+    string what;
+    logic [31:0] unused;
+    logic error;
+    what = $sformatf("rst_n falling %.2f ns after pclk edge a, write of 0 to CTRL set up at edge a+%0d", phase,
+                     setup_edge);
+    apb_write(REG_CTRL, 32'd1);
+    @(posedge pclk);
+    fork
+      begin
+        #(phase);
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (setup_edge - 2) @(posedge pclk);
+        apb_access(1'b1, REG_CTRL, 32'd0, unused, error);
+      end
+    join
+    if (!error) begin
+      fail($sformatf("%s: ends after %0d wait states without pslverr, expected pslverr in its first access phase",
+                     what, apb_wait_states));
+    end else if (apb_wait_states != 0) begin
+      fail($sformatf("%s: ends with pslverr after %0d wait states, expected it in its first access phase", what,
+                     apb_wait_states));
+    end
+    repeat (10) @(posedge pclk);
+    expect_ctrl_reset(what);
+  endtask
+
+  // a read of CTRL holding 1, with rst_n falling while the answer crosses back to pclk
+  task automatic apb_read_around_reset(input real delay, input int length);
+    string what;
+    logic [31:0] data;
+    logic error;
+    what = $sformatf("read of CTRL, rst_n falling %.2f ns after its setup edge and low over %0d clk edges", delay,
+                     length);
+    apb_write(REG_CTRL, 32'd1);
+    fork
+      apb_access(1'b0, REG_CTRL, 32'd0, data, error);
+      begin
+        repeat (2) @(posedge pclk);
+        #(delay);
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    if (!error && data != 32'd1 && data != 32'd3) begin
+      fail($sformatf("%s: ends without pslverr and reads %h, expected 1 or 3", what, data));
+    end
+    repeat (10) @(posedge pclk);
+    expect_ctrl_reset(what);
+  endtask
+
   task automatic run_reset_main();
     logic [35:0] base;
     logic [35:0] locked_vpn;
     logic [35:0] fdt;
+    logic [35:0] stride;
+    logic [15:0] stride_pc;
+    int saved_snoop_percent;
     logic [31:0] data;
     logic [31:0] pb_hits_before;
     logic error;
@@ -1133,7 +1334,7 @@ module pmh_tb;
     longint accepted_before;
     longint waits_before;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 80000;
     base = region(4, 4, 4);
     map_range(base, 256, 60, 30, 90, UPPER);
     locked_vpn = base + 36'd300;
@@ -1198,7 +1399,7 @@ module pmh_tb;
     apb_expect(REG_SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF);
     apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
 
-    // a request, a dirty-wait and a training event wait on the pins for the release
+    // a request and a dirty-wait are held on the pins for the release, and a training event follows at the fourth edge
     cache_ready_low_cycles = 0;
     lookup(OP_LOAD, locked_vpn);
     store_wait(locked_vpn);
@@ -1291,6 +1492,42 @@ module pmh_tb;
       repeat (14) @(posedge pclk);
       apb_expect(REG_FDT_THRESHOLD, 32'd4, 32'h1F);
     end
+
+    // short clk resets around apb accesses to CTRL, with no snoop that a falling rst_n could catch on the pins
+    saved_snoop_percent = snoop_percent;
+    snoop_percent = 0;
+    for (int length = 2; length <= 4; length++) begin
+      for (int i = 0; i <= 30; i++) begin
+        apb_write_around_reset(0.3 + 1.49 * i, length);
+      end
+    end
+    for (int k = 0; k < 24; k++) begin
+      apb_write_in_window(0.2 + 0.41 * k, 4);
+      apb_write_in_window(0.2 + 0.41 * k, 5);
+    end
+    for (int length = 2; length <= 4; length++) begin
+      for (int i = 0; i <= 18; i++) begin
+        apb_read_around_reset(36.0 + 0.5 * i, length);
+      end
+    end
+
+    // stride training from the first edges allowed after rst_n, on a row last written by another tag
+    stride = region(4, 12, 0);
+    stride_pc = 16'h4A5C;
+    map_range(stride, 64, 100, 0, 100, UPPER);
+    train(stride_pc ^ 16'h0200, stride + 36'd50);
+    wait_cycles(200);
+    wait_quiet(2000);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) @(posedge clk);
+    reads_of_entry.delete();
+    counting_reads = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    train_after_release(stride_pc, stride);
+    check_training(stride, 32'd0, 32'd0, 1'b1, "training after rst_n");
+    snoop_percent = saved_snoop_percent;
 
     // every counter is raised from reset to 2 and distance +1 then to 31, which halves the others to 1 and +1
     // to 15, so all fourteen distances reach the prefetch buffer at threshold 0, and after one more raise
