@@ -918,10 +918,12 @@ APB access during a ``clk`` reset
 The ``clk`` domain holds each of its resets as a notice until the ``pclk`` side has seen it, so that a reset shorter
 than a ``pclk`` cycle is seen too. While the ``pclk`` side sees the notice, and for 3 ``pclk`` cycles after, an access
 to a ``clk``-domain address ends in its first cycle that allows it (the first access phase) with ``apb_pslverr``, has
-no effect, and is never replayed. This window opens within three ``pclk`` edges after ``rst_n`` falls and closes at
-most eight ``pclk`` cycles after ``rst_n`` rises. An access that was waiting on the ``clk`` side when the window
-opened ends either normally or with ``apb_pslverr``. Any write it made is undone by the reset, and a read that ends
-normally returns the register's value from before the reset. Accesses to ``pclk``-domain registers are not affected.
+no effect, and is never replayed. The ``pclk`` side sees the notice by the third ``pclk`` edge after ``rst_n`` falls,
+so the window covers every access whose setup phase is sampled at the fourth edge after the fall or later, and it
+closes at most eight ``pclk`` cycles after ``rst_n`` rises. An access that was waiting on the ``clk`` side when the
+window opened ends either normally or with ``apb_pslverr``. Any write it made is undone by the reset, and a read that
+ends normally returns the register's value from before the reset. Accesses to ``pclk``-domain registers are not
+affected.
 
 APB access around a ``pclk`` reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1137,11 +1137,16 @@ runs are selected by ``+test=NAME``.
        ``presetn`` alone during a run and after one, ``rst_n`` alone after a run, and ``bist_mode`` lowered as the
        engine's done rises. BIST_STATUS is read in the first ``pclk`` cycle after each event and back to back while
        it clears, and every read must give 0 or the whole result. No functional port may be active while
-       ``bist_mode`` is high, ``rst_n`` alone included.
+       ``bist_mode`` is high, ``rst_n`` alone included. After the clean run, stride training from the fourth edge
+       after ``bist_mode`` falls must start the three prefetch walks of a steady stride and count one dropped event.
    * - ``reset_main``
      - ``rst_n`` alone in mid-traffic with a lock held and an APB access in flight, then a walk and an APB access in
        the first cycle allowed after release. Two-cycle ``rst_n`` pulses during an APB write, both resets pulsed with
-       ``test_mode`` high, and FDT counters halved at saturation.
+       ``test_mode`` high, and FDT counters halved at saturation. ``rst_n`` pulses of two to four ``clk`` edges
+       swept across a write of CTRL (0.3 to 45 ns after its setup edge), across the read's answer crossing back (36
+       to 45 ns), and ahead of a write set up at the fourth and fifth ``pclk`` edges after the fall, with CTRL read
+       after each. Stride training from the fourth edge after ``rst_n`` rises, with exact prefetch walks and
+       counts.
    * - ``apb``
      - Register map, reset values, read-only writes, unmapped addresses. ``presetn`` alone with a ``clk``-domain write
        in flight, and an access right after release. An SQ hit in every set, counted once.
