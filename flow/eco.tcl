@@ -129,11 +129,15 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
       incr swapped
     }
   }
-  lappend short [list [get_property $path endpoint] [get_property $path slack] $swapped]
+  lappend short [list [get_property $path endpoint] [get_property $path slack] $swapped [get_property $path startpoint]]
 }
+# a macro's clock pin is clk, a register's CLK
 proc capture_cells {inst} {
   set cells {}
   set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm clk]
+  }
   while {$iterm ne "NULL" && [llength $cells] < $::env(ECO_CLOCK_DEPTH)} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
@@ -146,6 +150,35 @@ proc capture_cells {inst} {
   }
   return $cells
 }
+# the next slower flavour: super-low to low, low to regular
+proc slower {master} {
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $master -> base]} {
+    return ${base}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base]} {
+    return ${base}R
+  }
+  return ""
+}
+
+# one clock cell tried in a flavour, kept only where it lifts the endpoint and costs neither the worst hold, the hold
+# total nor setup
+proc try_clock_swap {cell master flavour endpoint slack} {
+  $cell swapMaster [[ord::get_db] findMaster $flavour]
+  set trial [timing]
+  set lifted [get_property $endpoint slack_min]
+  lassign $::now hold total setup
+  lassign $trial new_hold new_total new_setup
+  if {$lifted < $slack + 0.5 || $new_hold < $hold || $new_total < $total
+      || $new_setup < min($setup, $::env(ECO_SETUP_MARGIN))} {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    return ""
+  }
+  dict set ::clock_swaps [$cell getName] [list [expr {[dict exists $::clock_swaps [$cell getName]]
+    ? [lindex [dict get $::clock_swaps [$cell getName]] 0] : $master}] $flavour]
+  set ::now $trial
+  return $lifted
+}
 proc timing {} {
   tee -variable hold {report_worst_slack -min -digits 2}
   tee -variable total {report_tns -min -digits 2}
@@ -156,7 +189,7 @@ set uncovered {}
 set clock_swaps {}
 set now [timing]
 foreach entry $short {
-  lassign $entry endpoint slack swapped
+  lassign $entry endpoint slack swapped startpoint
   if {$margin - $slack <= 2.0 * $swapped} continue
   if {[$endpoint is_top_level_port]} {
     lappend uncovered [get_full_name $endpoint]
@@ -166,21 +199,24 @@ foreach entry $short {
   foreach cell [capture_cells [sta::sta_to_db_inst [$endpoint instance]]] {
     set master [[$cell getMaster] getName]
     while {$slack < $margin && [set flavour [faster $master]] ne "" && ![dict exists $swaps [$cell getName]]} {
-      $cell swapMaster [[ord::get_db] findMaster $flavour]
-      set trial [timing]
-      set lifted [get_property $endpoint slack_min]
-      lassign $now hold total setup
-      lassign $trial new_hold new_total new_setup
-      if {$lifted < $slack + 0.5 || $new_hold < $hold || $new_total < $total
-          || $new_setup < min($setup, $::env(ECO_SETUP_MARGIN))} {
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        break
-      }
-      dict set clock_swaps [$cell getName] [list [expr {[dict exists $clock_swaps [$cell getName]]
-        ? [lindex [dict get $clock_swaps [$cell getName]] 0] : $master}] $flavour]
+      set lifted [try_clock_swap $cell $master $flavour $endpoint $slack]
+      if {$lifted eq ""} break
       set master $flavour
       set slack $lifted
-      set now $trial
+    }
+  }
+
+  # then the clock of the register that launches the path is made later, by a slower flavour on its cells
+  # from the register up, which a macro's input needs where its own clock comes late from its gate
+  if {$slack < $margin && ![$startpoint is_top_level_port]} {
+    foreach cell [capture_cells [sta::sta_to_db_inst [$startpoint instance]]] {
+      set master [[$cell getMaster] getName]
+      while {$slack < $margin && [set flavour [slower $master]] ne "" && ![dict exists $swaps [$cell getName]]} {
+        set lifted [try_clock_swap $cell $master $flavour $endpoint $slack]
+        if {$lifted eq ""} break
+        set master $flavour
+        set slack $lifted
+      }
     }
   }
   if {$slack < 0.0} {
