@@ -1165,7 +1165,9 @@ runs are selected by ``+test=NAME``.
        and its free neighbours must fill without RW or be walked to a not-writable end.
    * - ``backpressure``
      - Every walker busy, ``l2t_fill_ready`` low for 8 or more cycles during a hit stream, ``cache_req_ready`` and
-       ``st_rel_ready`` held low. Every transfer counted once.
+       ``st_rel_ready`` held low. Every transfer counted once. A read_locked needed while the cache takes one request
+       in four cycles and plain reads of other walks always wait, in each phase of that pattern, must get its fill
+       within 200 cycles.
    * - ``random``
      - Random traffic of every kind against the model, run with ``+seed=1``.
 

@@ -2327,9 +2327,72 @@ module pmh_tb;
     wait_quiet(4000);
   endtask
 
+  // the cache takes one request in four cycles, and plain reads of other walks wait at every cycle it can take one
+  // a read_locked, whose leaf read is held and then answered, must still get through while they go on
+  task automatic read_locked_among_reads(input logic [35:0] readers, input logic [35:0] target, input int phase,
+                                         output longint latency);
+    longint start;
+    longint released;
+    longint fills_before;
+    bit filled;
+    int next;
+
+    held_line = line_of(path_address(target, 0));
+    hold_line = 1'b1;
+    lookup(OP_LOAD, target);
+    start = cycle;
+    while (!held_line_pending && cycle < start + 400) begin
+      @(posedge clk);
+    end
+    if (!held_line_pending) begin
+      fail($sformatf("leaf read of %h does not reach the cache", target));
+    end
+
+    released = -1;
+    fills_before = fills_walked;
+    filled = 1'b0;
+    next = 0;
+    fork
+      begin
+        while (!filled) begin
+          @(negedge clk);
+          cache_ready_percent = cycle % 4 == 0 ? 100 : 0;
+        end
+      end
+      begin
+        for (int t = 0; t < 1000 && !filled; t++) begin
+          if (outstanding_requests() + request_queue.size() < 12) begin
+            lookup(OP_LOAD, readers + 36'(next) * 36'h800_0201);
+            next = (next + 1) % 256;
+          end
+          if (released < 0 && t >= 80 && cycle % 4 == phase) begin
+            @(negedge clk);
+            hold_line = 1'b0;
+            released = cycle;
+          end
+          if (released >= 0 && fill_cycle_of.exists(target)) begin
+            filled = 1'b1;
+          end
+          @(posedge clk);
+        end
+        filled = 1'b1;
+      end
+    join
+    cache_ready_percent = 100;
+
+    latency = fill_cycle_of.exists(target) ? fill_cycle_of[target] - released : cycle - released;
+    if (!fill_cycle_of.exists(target) || latency > 200) begin
+      fail($sformatf("locked walk of %h has no fill %0d cycles after its leaf read (%0d other walks filled)",
+                     target, latency, fills_walked - fills_before));
+    end
+    wait_quiet(3000);
+  endtask
+
   task automatic run_backpressure();
     logic [35:0] base;
     logic [35:0] busy;
+    logic [35:0] readers;
+    longint lock_latency [4];
 
     watchdog_cycles = 15000;
     base = region(14, 1, 1);
@@ -2389,6 +2452,23 @@ module pmh_tb;
     wait_cycles(60);
     fill_ready_percent = 30;
     wait_quiet(6000);
+
+    // read_locked against a full cache port
+    // each reader page has upper tables of its own, so that every walk reads four levels
+    readers = region(128, 0, 0);
+    for (int k = 0; k < 256; k++) begin
+      map_page(40'd0, readers + 36'(k) * 36'h800_0201, 0, data_frame(36'(k)), UPPER | FLAG_D, UPPER);
+    end
+    cache_latency_min = 3;
+    cache_latency_max = 3;
+    // one trial in each phase of the four-cycle port pattern
+    for (int phase = 0; phase < 4; phase++) begin
+      map_page(40'd0, region(15, 3, phase), 0, data_frame(region(15, 3, phase)), UPPER & ~FLAG_A, UPPER);
+      invalidate_all();
+      read_locked_among_reads(readers, region(15, 3, phase), phase, lock_latency[phase]);
+    end
+    note($sformatf("backpressure: locked walk fills %0d, %0d, %0d and %0d cycles after the leaf read", lock_latency[0],
+                   lock_latency[1], lock_latency[2], lock_latency[3]));
   endtask
 
   task automatic run_random();
