@@ -158,3 +158,21 @@ Run r19 drew on the patched RTL of release 1.1. The patch adds lines to several 
 caught 27 of 30 in the general draw (90%), with survivors 2, 17 and 25 as above, and 18 of 20 in the control draw
 (90%), with survivor 98 and again mutant 99, whose equivalence proof did not finish on the loaded machine, as in
 r14 and r15. No test was added for 99, since the earlier proofs found it equivalent.
+
+Draw of release 1.3's repaired RTL
+----------------------------------
+
+Commit 534e502 took the stride table's sweep out of ``pmh_stride.sv`` and changed the APB crossing, which moved the
+draw. On the bench of 03b8e67 the general draw caught 26 of 30, at its bar, with survivors 2, 17 and 25 as above and
+a new one, mutant 31, ``pmh_walk_arb.sv:347`` with ``candidate_granted`` inverted. That mutant drops and reloads the
+lock candidate on alternate cycles. No lock is granted twice, but a read_locked whose valid cycles fall where the
+cache takes no request waits for as long as other walks keep plain reads queued, so its walk never gets a fill. The
+``backpressure`` run now makes that case in each phase of a port that takes one request in four cycles (commit
+38eba8c) and catches it::
+
+    BENCH FAIL cycle 3685: locked walk of 0780c0200 has no fill 919 cycles after its leaf read (57 other walks filled)
+
+With that test the general draw catches 27 of 30 (90%) and the control draw 19 of 20 (95%, survivor 98); coverage
+is 99.74% of lines and 99.22% of branches. Reading the arbiter for that test also showed that plain reads are
+granted lowest walker first, so under the same port pattern a high-numbered walker's plain reads might wait behind
+the others for a long time. This was not tested and stays listed as a weakness.
