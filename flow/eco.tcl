@@ -129,7 +129,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
       incr swapped
     }
   }
-  lappend short [list [get_property $path endpoint] [get_property $path slack] $swapped [get_property $path startpoint]]
+  lappend short [list [get_property $path endpoint] [get_property $path slack] $swapped]
 }
 # a macro's clock pin is clk, a register's CLK
 proc capture_cells {inst} {
@@ -150,17 +150,6 @@ proc capture_cells {inst} {
   }
   return $cells
 }
-# the next slower flavour: super-low to low, low to regular
-proc slower {master} {
-  if {[regexp {^(.*_ASAP7_75t_)SL$} $master -> base]} {
-    return ${base}L
-  }
-  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base]} {
-    return ${base}R
-  }
-  return ""
-}
-
 # one clock cell tried in a flavour, kept only where it lifts the endpoint and costs neither the worst hold, the hold
 # total nor setup
 proc try_clock_swap {cell master flavour endpoint slack} {
@@ -189,7 +178,7 @@ set uncovered {}
 set clock_swaps {}
 set now [timing]
 foreach entry $short {
-  lassign $entry endpoint slack swapped startpoint
+  lassign $entry endpoint slack swapped
   if {$margin - $slack <= 2.0 * $swapped} continue
   if {[$endpoint is_top_level_port]} {
     lappend uncovered [get_full_name $endpoint]
@@ -203,20 +192,6 @@ foreach entry $short {
       if {$lifted eq ""} break
       set master $flavour
       set slack $lifted
-    }
-  }
-
-  # then the clock of the register that launches the path is made later, by a slower flavour on its cells
-  # from the register up, which a macro's input needs where its own clock comes late from its gate
-  if {$slack < $margin && ![$startpoint is_top_level_port]} {
-    foreach cell [capture_cells [sta::sta_to_db_inst [$startpoint instance]]] {
-      set master [[$cell getMaster] getName]
-      while {$slack < $margin && [set flavour [slower $master]] ne "" && ![dict exists $swaps [$cell getName]]} {
-        set lifted [try_clock_swap $cell $master $flavour $endpoint $slack]
-        if {$lifted eq ""} break
-        set master $flavour
-        set slack $lifted
-      }
     }
   }
   if {$slack < 0.0} {
