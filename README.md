@@ -11,15 +11,16 @@ DDR5-7200 controller clock, and 1.0 GHz, the DDR5-8000 one.
 ![placement of the final database of run r26](runs/final.png)
 
 Release 1.3 adds the 1.0 GHz grade as a drop-in for release 1.2, with the same function, outline, pins, macros and
-power grid (the LEF's outline and pins equal release 1.2's). Run r26 (runs/release-r26.rst) builds the block at
-1.0 GHz with ten threads and gives **SIGNOFF PASS** on both `signoff/pmh.toml` (900 MHz, the specification's limits)
-and `signoff/pmh_1ghz.toml` (1.0 GHz), also under `--release`. Setup at SS is +81.1 ps at 900 MHz and +20.1 ps at
-1.0 GHz, hold +0.7 ps at FF, and no RTL was changed. Release 1.3 is **not signed off in full**: two of the project's
-own bounds are missed and stand in signoff/pending, the idle clock-tree power that release 1.2 set (0.446 against
-0.424 mW at 900 MHz, an *estimate*) and 45 ps of port-register skew at the tree stage (49.0 ps; sign-off reads
-48.7 ps against its 50.0 ps). Every other own check passes at both grades. Run r26's flow stages were built at commit
-106b480 and its sign-off ran at fc16e11, which changes no stage input; a single `make signoff` from an empty folder
-at the landing commit has not been run. Release 1.2 (run r25) stays signed off in full at 27f2f89.
+power grid. Run r26 (runs/release-r26.rst) built it at 1.0 GHz and gave **SIGNOFF PASS** on both `signoff/pmh.toml`
+(900 MHz, the specification's limits) and `signoff/pmh_1ghz.toml` (1.0 GHz), also under `--release`, on the RTL as it
+stood before commit 534e502. That commit mends three faults against the interface (training events ignored for 256
+cycles after every reset, a short `clk` reset missed by the APB crossing, and a read caught by `rst_n` returning
+cleared data), each shown by a bench test that fails on the earlier RTL. Run r27 (runs/release-r27.rst) rebuilds the
+block on the repaired RTL: it is routed with no router violation and setup +17.3 ps at 1.0 GHz, but the flow reads
+hold -0.8 ps on one scan path after the ECO stage, and neither the sign-off command nor the project's own checks
+have been run on its database. **Release 1.3 on the current RTL is therefore not signed off.** The table gives run
+r26's sign-off figures, which belong to the earlier RTL; the repaired RTL's bench, mutants and coverage figures are
+current. Release 1.2 (run r25) stays signed off in full at 27f2f89.
 
 | target | bound | run r26, 900 MHz | run r26, 1.0 GHz | state |
 |---|---|---|---|---|
@@ -34,7 +35,7 @@ at the landing commit has not been run. Release 1.2 (run r25) stays signed off i
 | PB-hit latency | <= 4 cycles | 4 | 4 | met |
 | standard cells | about 50,000 (ceiling 100,000) | 47,699 (WALKERS = 8), scripts/check_cells.tcl | | met |
 | die area, outline, pins, macros, grid | release 1.2's, <= 22,700 um2 | 22,605 um2 (164.484 x 137.430 um), floorplan check 9 of 9, pins equal flow/pins.csv | | met |
-| starting utilization, aspect | 54%, about 1.2:1 | 54.08%, 1.200 | | met |
+| starting utilization, aspect | 54%, about 1.2:1 | 54.08%, 1.200 (r26); 53.91%, 1.200 at the core held at release 1.2's size (r27) | | met |
 | SLVT share | <= 32% of cells | 1.8% (864 cells) | | met |
 | flops behind clock gates | >= 92% | 98.4% | | met |
 | signal routing | M1 to M7 | routing 6 of 6, no router violation | | met |
@@ -44,11 +45,11 @@ at the landing commit has not been run. Release 1.2 (run r25) stays signed off i
 | partial-load power | <= 40% of walk-storm | 34.44% (*estimate*) | 34.31% (*estimate*) | met |
 | standard-cell leakage, walk-storm, TT | <= 97 uW | 31.7 uW (*estimate*) | 32.0 uW (*estimate*) | met |
 | DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | | met |
-| testbench, gate-level, equivalence | every run passes | bench 16 of 16, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | the same | met |
+| testbench, gate-level, equivalence | every run passes | bench 16 of 16 on the current RTL; gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 in r26 | the same | bench met; the rest not run on the current RTL |
 | memory BIST on the final netlist, a fail bit for each macro | every macro tested, a fault in any one found and named | `mbist` on the synthesized and final netlists, a stuck-at-0 and a stuck-at-1 in each macro setting exactly its bit, resets alone during and after a run | the same | met |
 | clock-domain crossings | every crossing listed | crossings 14 of 14 | 14 of 14 | met |
 | planted faults | the bench fails on each | 2 of 2 | 2 of 2 | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage 3 of 3, mutants 2 of 2 | the same | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | current RTL: 99.74% and 99.22%; 27 of 30 and 19 of 20 (runs/mutants.rst) | the same | met |
 | scan chains | 16, shift through every chain | scripts/scan_shift.py passes on the final netlist | | met |
 | control outputs after reset | never unknown | scripts/reset_xcheck.py passes on RTL and final netlist | | met |
 | walk-storm clock power, sign-off | <= 1.207 mW at 900 MHz | 1.177 mW | 1.248 mW (no bound) | met |
@@ -71,7 +72,7 @@ The timing of release 1.2's database at 1.0 GHz, before any work, is in runs/mea
 | 1.0 | the block, ID 0x504D4801, one BIST result for the nine macros | 83cdde5 (flow inputs of 790abb3) | `make signoff` at 83cdde5 | run r17 |
 | 1.1 | release 1.0 with a fail bit for each macro in BIST_STATUS, ID 0x504D4802, and the `bist_mode` synchronizer without reset (review finding R27) | 88de56a (built at 996b515) | `make signoff` at 88de56a, which at that commit also builds the ECO | run r21 |
 | 1.2 | release 1.1's function with a new clock tree, balanced by tap point | 27f2f89 (records on the main line) | `make signoff` at 27f2f89 | run r25, SIGNOFF PASS, also under `--release`, and every own check |
-| 1.3 | release 1.2's function, outline and pins, implemented at 1.0 GHz and signed off at 900 MHz and 1.0 GHz | the landing commit of run r26's records (flow inputs of 106b480) | `make signoff` at that commit | not in full: run r26, SIGNOFF PASS on both configurations, also under `--release`; two own bounds pending |
+| 1.3 | release 1.2's function, outline and pins, implemented at 1.0 GHz, with the three interface faults mended in 534e502 | not yet fixed: run r27's stages at 25a903e | `make signoff` at the landing commit | no: run r26 signed off the RTL before 534e502; run r27's hold (-0.8 ps) is open and its sign-off was not run |
 
 Release 1.1 was made as a functional ECO on the routed database of release 1.0 (runs/eco-r19.rst and
 runs/eco-r21.rst). Release 1.2 folds release 1.1's RTL and testbench into rtl/ and tb/, and the lock now holds those
@@ -86,7 +87,10 @@ The RTL was frozen at commit 867e8e3. Every later change names its reason in its
 them. Known limitations: the timing models' clock-to-output arcs are pessimistic at 5 fF (below), the mutant
 survivors 2, 17, 25 and 98 stay listed with their reasoning (runs/mutants.rst), and in release 1.1 the clock driver upsized at
 global route comes after the last hold repair (runs/route-r16.rst); from release 1.2 the hold repair follows it
-(review finding R29).
+(review finding R29). In release 1.3 the ECO stage's trial swaps on clock cells are judged by an incremental timer
+that does not always agree with a fresh session (runs/release-r27.rst), and plain cache reads are granted lowest
+walker first, so a high-numbered walker's reads might wait long under a heavily throttled cache port; this was read
+in the arbiter, not tested.
 
 ## What was not checked
 
