@@ -459,3 +459,14 @@ is at 1.0 GHz, the grade that the flow implements, and a trial's figures are the
      - 47,699
      - 7,126
      - release-r26
+   * - r27
+     - release 1.3 on the repaired RTL (534e502), core held at release 1.2's size, tree trial T9, eight threads;
+       routed with no violation, hold left at the ECO stage on one scan path; sign-off not run
+     - +17.3
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - \-
+     - \-
+     - release-r27
