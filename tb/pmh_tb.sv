@@ -1235,6 +1235,14 @@ module pmh_tb;
     end
   endtask
 
+  // rst_n low over length clk edges, released between two edges
+  task automatic rst_n_pulse(input int length);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
   // a write of 0 to CTRL set up at pclk edge S, with rst_n falling delay ns after S
   task automatic apb_write_around_reset(input real delay, input int length);
     string what;
@@ -1250,10 +1258,7 @@ module pmh_tb;
       begin
         repeat (2) @(posedge pclk);
         #(delay);
-        rst_n = 1'b0;
-        repeat (length) @(posedge clk);
-        @(negedge clk);
-        rst_n = 1'b1;
+        rst_n_pulse(length);
         repeat (9) @(posedge pclk);
       end
     join
@@ -1273,10 +1278,7 @@ module pmh_tb;
     fork
       begin
         #(phase);
-        rst_n = 1'b0;
-        repeat (2) @(posedge clk);
-        @(negedge clk);
-        rst_n = 1'b1;
+        rst_n_pulse(2);
       end
       begin
         repeat (setup_edge - 2) @(posedge pclk);
@@ -1307,10 +1309,7 @@ module pmh_tb;
       begin
         repeat (2) @(posedge pclk);
         #(delay);
-        rst_n = 1'b0;
-        repeat (length) @(posedge clk);
-        @(negedge clk);
-        rst_n = 1'b1;
+        rst_n_pulse(length);
       end
     join
     if (!error && data != 32'd1 && data != 32'd3) begin
