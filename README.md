@@ -8,7 +8,7 @@ free-distance table and a sampling table as in "Pushing the envelope on free TLB
 walks of a PC-indexed stride prefetcher. It is implemented flat in ASAP7 with nine SRAM macros, in two speed grades from one routed database: 900 MHz, the
 DDR5-7200 controller clock, and 1.0 GHz, the DDR5-8000 one.
 
-![placement of the final database of run r26](runs/final.png)
+![placement of the final database of run r27](runs/final.png)
 
 Release 1.3 adds the 1.0 GHz grade as a drop-in for release 1.2, with the same function, outline, pins, macros and
 power grid. Run r26 (runs/release-r26.rst) built it at 1.0 GHz and gave **SIGNOFF PASS** on both `signoff/pmh.toml`
