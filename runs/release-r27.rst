@@ -44,9 +44,22 @@ read setup +17.3 ps and hold -0.8 ps on one endpoint, the scan path from ``looku
 (QN) to ``lookup.pb.groups[0].group_plru[11]`` (SI) at the slow corner, TNS -0.8 ps. Hold is therefore not closed
 by this run, and the ECO stage's trials need a timing session that matches a fresh one after clock cell swaps.
 
+Sign-off
+--------
+
+``make signoff THREADS=8`` ran at commit 3e05b72 in the same clone, every stage up to date by content. Both
+configurations fail on hold alone (the record check compares with run r26's rows, which were not replaced)::
+
+    fail hold/func/SS: -0.00082 ns (at least 0), lookup.pb.groups[1].group_valid[13]$_SDFF_PP0_/QN to lookup.pb.groups[0].group_plru[11]$_SDFF_PP0_/SI; 1 of 18528 endpoints miss
+    SIGNOFF FAIL pmh (not signed off): 28 passed; failed: slack, record
+    SIGNOFF FAIL pmh_1ghz (not signed off): 28 passed; failed: slack, record
+
+At 900 MHz setup is +91.8 ps, port skew 40.6 ps, clock skew 109.3 ps, ``clock_power_mw`` 1.181, IR 0.50%; bench,
+gatesim, equiv, rtl, crossings, coverage, mutants, DRC and LVS pass. Of the own checks, the floorplan and pin checks
+pass and the idle clock tree reads 0.443 mW against 0.424 mW; the rest had not finished when this was written.
+
 Not run
 -------
 
-At the time of this record the sign-off command and the project's own checks had not been run on run r27's database,
-so no sign-off figure of release 1.3 on the repaired RTL exists. The bench, mutants and coverage ran on the repaired
+The own checks after the idle clock tree were not read. The bench, mutants and coverage ran on the repaired
 RTL with the new tests (runs/mutants.rst), and crossings passed on the scan netlist in both configurations.
