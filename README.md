@@ -16,9 +16,11 @@ power grid. Run r26 (runs/release-r26.rst) built it at 1.0 GHz and gave **SIGNOF
 stood before commit 534e502. That commit mends three faults against the interface (training events ignored for 256
 cycles after every reset, a short `clk` reset missed by the APB crossing, and a read caught by `rst_n` returning
 cleared data), each shown by a bench test that fails on the earlier RTL. Run r27 (runs/release-r27.rst) rebuilds the
-block on the repaired RTL: it is routed with no router violation and setup +17.3 ps at 1.0 GHz, but the flow reads
-hold -0.8 ps on one scan path after the ECO stage, and neither the sign-off command nor the project's own checks
-have been run on its database. **Release 1.3 on the current RTL is therefore not signed off.** The table gives run
+block on the repaired RTL. Its sign-off at commit 3e05b72 gives SIGNOFF FAIL on both configurations on one
+check: hold misses by 0.8 ps at SS on one scan path (``lookup.pb.groups[1].group_valid[13]`` to
+``lookup.pb.groups[0].group_plru[11]``), while setup (+91.8 ps at 900 MHz), port skew (40.6 ps), bench, gatesim,
+equivalence, crossings, DRC, LVS, power and IR pass; the idle clock tree reads 0.443 mW against 0.424 mW.
+**Release 1.3 on the current RTL is therefore not signed off.** The table gives run
 r26's sign-off figures, which belong to the earlier RTL; the repaired RTL's bench, mutants and coverage figures are
 current. Release 1.2 (run r25) stays signed off in full at 27f2f89.
 
@@ -72,7 +74,7 @@ The timing of release 1.2's database at 1.0 GHz, before any work, is in runs/mea
 | 1.0 | the block, ID 0x504D4801, one BIST result for the nine macros | 83cdde5 (flow inputs of 790abb3) | `make signoff` at 83cdde5 | run r17 |
 | 1.1 | release 1.0 with a fail bit for each macro in BIST_STATUS, ID 0x504D4802, and the `bist_mode` synchronizer without reset (review finding R27) | 88de56a (built at 996b515) | `make signoff` at 88de56a, which at that commit also builds the ECO | run r21 |
 | 1.2 | release 1.1's function with a new clock tree, balanced by tap point | 27f2f89 (records on the main line) | `make signoff` at 27f2f89 | run r25, SIGNOFF PASS, also under `--release`, and every own check |
-| 1.3 | release 1.2's function, outline and pins, implemented at 1.0 GHz, with the three interface faults mended in 534e502 | not yet fixed: run r27's stages at 25a903e | `make signoff` at the landing commit | no: run r26 signed off the RTL before 534e502; run r27's hold (-0.8 ps) is open and its sign-off was not run |
+| 1.3 | release 1.2's function, outline and pins, implemented at 1.0 GHz, with the three interface faults mended in 534e502 | not yet fixed: run r27's stages at 25a903e, sign-off at 3e05b72 | `make signoff` at the landing commit | no: run r26 signed off the RTL before 534e502; run r27 fails sign-off on one hold path (-0.8 ps) |
 
 Release 1.1 was made as a functional ECO on the routed database of release 1.0 (runs/eco-r19.rst and
 runs/eco-r21.rst). Release 1.2 folds release 1.1's RTL and testbench into rtl/ and tb/, and the lock now holds those
