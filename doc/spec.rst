@@ -32,11 +32,8 @@ R18) called for the macro clock gates and the selector's parent gate described u
 the idle ratio of run r14 (review finding R19) called for the child gates behind parent gates. Commit 3fea4ad adds
 the assertions that each child gate is enabled only while its parent is (review finding R19), which synthesis
 ignores. Release 1.1 adds the fail map of memory BIST, so that a failing macro can be named, and takes the reset
-off the ``bist_mode`` synchronizer (review finding R27). Release 1.2 keeps the RTL of release 1.1. In release 1.3,
-commit 534e502 mends three faults against the Hedgehog-PMH Interface, each shown by a bench test that fails on the
-earlier RTL: training events were ignored for 256 cycles after every reset while the stride table was swept, a
-``clk`` reset shorter than a ``pclk`` cycle could pass the APB crossing unseen and a request raised before it was
-then served after it, and a read caught by ``rst_n`` could return the cleared read data.
+off the ``bist_mode`` synchronizer (review finding R27). Release 1.2 keeps the RTL of release 1.1. Release 1.3 changes the stride table's
+reset and the APB crossing's reset handling (commit 534e502).
 
 Release 1.3 may restructure the RTL for timing, but only for a path that a placed or routed report on the 1.0 GHz
 constraints, after sizing and the low threshold flavour, shows cannot be closed by placement, sizing or threshold.
