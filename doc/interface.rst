@@ -433,7 +433,10 @@ Fills and ordering
 ~~~~~~~~~~~~~~~~~~
 
 Every accepted request except ROOT_LOW gets exactly one fill. Fills of LOAD and STORE requests may leave in any order
-relative to the requests, and a PB hit can overtake a walk. A drain orders fills, however. Every fill of a request
+relative to the requests, and a PB hit can overtake a walk. Walkers share the cache port and the fill path in
+rotating order (see Requests that meet), so no accepted request waits for its fill behind an unbounded number of
+younger ones, whatever the rates at which the cache takes requests and the L2 TLB takes fills. A drain orders fills,
+however. Every fill of a request
 accepted before an INVALIDATE_PAGE, INVALIDATE_ALL, ROOT_HIGH or reserved operation leaves before that operation's
 acknowledge, and every fill of a request accepted after it leaves after the acknowledge.
 
@@ -1051,6 +1054,11 @@ is correct and the bench accepts both.
 
    * - Case
      - Outcome
+   * - Several walkers wait for the cache port, for the end report that returns a fill, or for the PDC in one cycle.
+     - The request classes keep their order (write_unlock and unlock, then read_locked, then demand and replay reads,
+       then prefetch reads). Within a class, and among end reports, PDC lookups and PDC offers, the grant goes to the
+       first waiting walker numbered above the one granted last, wrapping to walker 0. A waiting walker is therefore
+       granted before any other walker of its class is granted twice. ``cache_req_tag`` shows the walker.
    * - Two walks read one line with plain reads.
      - Both proceed. Each gets its own response.
    * - Two walks need locked updates in one line (entries V and V + 1, or the same entry).

@@ -33,7 +33,7 @@ the idle ratio of run r14 (review finding R19) called for the child gates behind
 the assertions that each child gate is enabled only while its parent is (review finding R19), which synthesis
 ignores. Release 1.1 adds the fail map of memory BIST, so that a failing macro can be named, and takes the reset
 off the ``bist_mode`` synchronizer (review finding R27). Release 1.2 keeps the RTL of release 1.1. Release 1.3 changes the stride table's
-reset and the APB crossing's reset handling (commit 534e502).
+reset and the APB crossing's reset handling (commit 534e502) and makes the walker arbiters rotate.
 
 Release 1.3 may restructure the RTL for timing, but only for a path that a placed or routed report on the 1.0 GHz
 constraints, after sizing and the low threshold flavour, shows cannot be closed by placement, sizing or threshold.
@@ -284,7 +284,10 @@ set when they are equal. When they differ it issues unlock and restarts from the
 Every demand and replay walk ends with exactly one end report, whatever ends it.
 
 ``pmh_walk_arb`` grants one cache request a cycle in this priority: write_unlock and unlock, then read_locked, then
-demand and replay reads, then prefetch reads. It keeps an issue-side table of lines with a read_locked granted, set at
+demand and replay reads, then prefetch reads. Within each class the grant rotates. Each class keeps a mask of the
+walkers above its last grant and takes the lowest request in that mask, else the lowest request, so a steady stream
+from low-numbered walkers cannot hold off a high-numbered one. The read_locked candidate, the end reports and the
+PDC's lookup and offer grants rotate in the same way. It keeps an issue-side table of lines with a read_locked granted, set at
 the grant and cleared when the write_unlock or unlock is accepted, and grants no read_locked to a line in it. This
 table is separate from the snoop lock table. New walks are allocated one a cycle to the lowest free walker, demand and
 replay sources alternating, prefetch walks only when neither waits and at least two walkers are free.

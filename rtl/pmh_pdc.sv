@@ -61,6 +61,7 @@ module pmh_pdc
   } fill_t;
 
   logic [WALKERS-1:0]      fill_pick;
+  logic [WALKERS-1:0]      fill_after;
   logic [35:0]             fill_vpn;
   fill_t                   fill_in;
   logic                    enqueue;
@@ -78,6 +79,7 @@ module pmh_pdc
   logic                    drop;
   logic                    write_go;
   logic [WALKERS-1:0]      lookup_pick;
+  logic [WALKERS-1:0]      lookup_after;
   logic [35:0]             lookup_vpn;
   logic                    macro_ce;
   logic [5:0]              macro_address;
@@ -125,6 +127,17 @@ module pmh_pdc
     return bits & (~bits + 1'b1);
   endfunction
 
+  // first request above the last grant, else the lowest
+  function automatic logic [WALKERS-1:0] rotate(input logic [WALKERS-1:0] bits, input logic [WALKERS-1:0] after);
+    logic [WALKERS-1:0] upper;
+    upper = bits & after;
+    return (|upper) ? lowest(upper) : lowest(bits);
+  endfunction
+
+  function automatic logic [WALKERS-1:0] above(input logic [WALKERS-1:0] one_hot);
+    return ~(one_hot | (one_hot - 1'b1));
+  endfunction
+
   function automatic logic [2:0] encode(input logic [WALKERS-1:0] one_hot);
     logic [2:0] number;
     number = '0;
@@ -169,8 +182,16 @@ module pmh_pdc
 
   // fill queue intake
   // a walker offers each fill once, so a fill that finds the queue full is dropped
-  assign fill_pick = lowest(fill_request);
+  assign fill_pick = rotate(fill_request, fill_after);
   assign fill_grant = fill_pick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_after <= '0;
+    end else if (|fill_request) begin
+      fill_after <= above(fill_pick);
+    end
+  end
 
   always_comb begin
     fill_vpn = '0;
@@ -256,8 +277,16 @@ module pmh_pdc
   // macro slot: the write of a fill follows its read, then lookups, then fill reads
   assign write_slot = fill_reading;
 
-  assign lookup_pick = write_slot ? '0 : lowest(lookup_request);
+  assign lookup_pick = write_slot ? '0 : rotate(lookup_request, lookup_after);
   assign lookup_grant = lookup_pick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_after <= '0;
+    end else if (lookup_go) begin
+      lookup_after <= above(lookup_pick);
+    end
+  end
   assign lookup_go = |lookup_pick;
   assign fill_read_go = !write_slot && !lookup_go && !queue_empty && !table_clear;
   // a fill of an earlier epoch is dropped at its write

@@ -147,12 +147,19 @@ module pmh_walk_arb
   logic [WALKERS-1:0]        candidate;
   logic [WALKERS-1:0]        candidate_next;
   logic [WALKERS-1:0]        candidate_match;
+  logic [WALKERS-1:0]        candidate_after;
   logic [45:0]               candidate_line;
   logic                      candidate_granted;
   logic [WALKERS-1:0]        line_match;
   logic                      lock_ready;
   logic [WALKERS-1:0]        demand_read;
   logic [WALKERS-1:0]        prefetch_read;
+  logic [WALKERS-1:0]        unlock_after;
+  logic [WALKERS-1:0]        demand_after;
+  logic [WALKERS-1:0]        prefetch_after;
+  logic                      unlock_turn;
+  logic                      demand_turn;
+  logic                      prefetch_turn;
   logic                      push;
   request_t                  push_request;
   logic                      pop;
@@ -193,6 +200,8 @@ module pmh_walk_arb
   logic                      end_any;
   logic [2:0]                end_walker;
   logic                      end_fault;
+  logic [WALKERS-1:0]        end_ready;
+  logic [WALKERS-1:0]        end_after;
   logic                      fill_push;
   logic [95:0]               fill_in;
   logic                      fill_pop;
@@ -204,6 +213,17 @@ module pmh_walk_arb
 
   function automatic logic [WALKERS-1:0] lowest(input logic [WALKERS-1:0] bits);
     return bits & (~bits + 1'b1);
+  endfunction
+
+  // first request above the last grant, else the lowest
+  function automatic logic [WALKERS-1:0] rotate(input logic [WALKERS-1:0] bits, input logic [WALKERS-1:0] after);
+    logic [WALKERS-1:0] upper;
+    upper = bits & after;
+    return (|upper) ? lowest(upper) : lowest(bits);
+  endfunction
+
+  function automatic logic [WALKERS-1:0] above(input logic [WALKERS-1:0] one_hot);
+    return ~(one_hot | (one_hot - 1'b1));
   endfunction
 
   function automatic logic [2:0] encode(input logic [WALKERS-1:0] one_hot);
@@ -328,7 +348,7 @@ module pmh_walk_arb
   // the candidate's line is compared with every walker's line when it is loaded. Only the candidate can
   // take a lock, so a walker that holds one while the candidate waits had that line already at the load
   assign candidate_load = !candidate_valid && |walker_lock_request;
-  assign candidate_next = lowest(walker_lock_request);
+  assign candidate_next = rotate(walker_lock_request, candidate_after);
 
   always_comb begin
     candidate_line = '0;
@@ -354,6 +374,14 @@ module pmh_walk_arb
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_after <= '0;
+    end else if (candidate_load) begin
+      candidate_after <= above(candidate_next);
+    end
+  end
+
   pmh_clock_gate candidate_gate (
     .clk(clk),
     .enable(candidate_load),
@@ -370,17 +398,46 @@ module pmh_walk_arb
   assign demand_read = walker_read_request & ~walker_prefetch;
   assign prefetch_read = walker_read_request & walker_prefetch;
 
+  // each class rotates past the walker it granted last
+  assign unlock_turn = !request_occupied[REQUEST_DEPTH-1] && |walker_unlock_request;
+  assign demand_turn = !request_occupied[REQUEST_DEPTH-1] && !(|walker_unlock_request) && !lock_ready && |demand_read;
+  assign prefetch_turn = !request_occupied[REQUEST_DEPTH-1] && !(|walker_unlock_request) && !lock_ready && !(|demand_read) && |prefetch_read;
+
   always_comb begin
     if (request_occupied[REQUEST_DEPTH-1]) begin
       request_grant = '0;
     end else if (|walker_unlock_request) begin
-      request_grant = lowest(walker_unlock_request);
+      request_grant = rotate(walker_unlock_request, unlock_after);
     end else if (lock_ready) begin
       request_grant = candidate;
     end else if (|demand_read) begin
-      request_grant = lowest(demand_read);
+      request_grant = rotate(demand_read, demand_after);
     end else begin
-      request_grant = lowest(prefetch_read);
+      request_grant = rotate(prefetch_read, prefetch_after);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unlock_after <= '0;
+    end else if (unlock_turn) begin
+      unlock_after <= above(request_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      demand_after <= '0;
+    end else if (demand_turn) begin
+      demand_after <= above(request_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetch_after <= '0;
+    end else if (prefetch_turn) begin
+      prefetch_after <= above(request_grant);
     end
   end
 
@@ -578,11 +635,20 @@ module pmh_walk_arb
 
   // end reports, one a cycle, and demand fills
   assign fill_room = !fill_occupied[FILL_DEPTH-1];
-  assign end_grant = lowest(walker_end_request & (~walker_end_fill | {WALKERS{fill_room}}));
+  assign end_ready = walker_end_request & (~walker_end_fill | {WALKERS{fill_room}});
+  assign end_grant = rotate(end_ready, end_after);
   assign end_any = |end_grant;
   assign end_walker = encode(end_grant);
   assign end_fault = |(end_grant & walker_end_fault);
   assign fill_push = |(end_grant & walker_end_fill);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_after <= '0;
+    end else if (end_any) begin
+      end_after <= above(end_grant);
+    end
+  end
 
   always_comb begin
     fill_in = '0;
