@@ -246,6 +246,29 @@ module pmh_tb;
     end
   end
 
+  // plain reads at the cache port by walker, while a test counts them
+  bit counting_walkers = 1'b0;
+  longint reads_of_walker [8];
+
+  always @(posedge clk) begin
+    if (counting_walkers && rst_n && cache_req_valid === 1'b1 && cache_req_ready && cache_req_op == CACHE_READ) begin
+      reads_of_walker[cache_req_tag]++;
+    end
+  end
+
+  // cache and fill ready at one edge in a period, while a test sets one
+  int cache_ready_period = 0;
+  int fill_ready_period = 0;
+
+  always @(negedge clk) begin
+    if (cache_ready_period > 0) begin
+      cache_ready_percent = cycle % cache_ready_period == 0 ? 100 : 0;
+    end
+    if (fill_ready_period > 0) begin
+      fill_ready_percent = cycle % fill_ready_period == 0 ? 100 : 0;
+    end
+  end
+
   // port rules that hold in every run
   int reset_edges = 0;
   longint bist_since = 0;
@@ -2387,6 +2410,108 @@ module pmh_tb;
     wait_quiet(3000);
   endtask
 
+  // 4 KB pages at distinct random vpns, with A and D set so that no walk makes a locked update
+  logic [35:0] fresh_pages [$];
+
+  function automatic void map_fresh_pages(int count);
+    logic [35:0] vpn;
+    translation_t walk;
+    while (fresh_pages.size() < count) begin
+      vpn = 36'({next_random(STREAM_TABLE), next_random(STREAM_TABLE)});
+      walk = translate(vpn, 1'b0, version);
+      if (walk.status != STATUS_OK) begin
+        map_page(40'd0, vpn, 0, data_frame(vpn), UPPER | FLAG_D, UPPER | FLAG_D);
+        fresh_pages.push_back(vpn);
+      end
+    end
+  endfunction
+
+  function automatic int younger_filled(int id);
+    int waiting;
+    waiting = 0;
+    foreach (outstanding[i]) begin
+      if (outstanding[i].valid && outstanding[i].order > outstanding[id].order) begin
+        waiting++;
+      end
+    end
+    return int'(requests_accepted - 1 - outstanding[id].order) - waiting;
+  endfunction
+
+  // a LOAD of a new page whenever fewer than 24 requests await fills, so that every walker stays busy
+  task automatic steady_misses(input string what, input int length);
+    // a waiting walker is granted before any other walker of its class is granted twice (Hedgehog-PMH Interface,
+    // Requests that meet), so a read or end report waits at most eight grants and each fill is due within about
+    // 600 cycles at these port rates
+    localparam int FILL_WAIT_LIMIT = 1000;
+    int waited;
+    int late;
+    int worst_wait;
+    int worst_younger;
+    logic [35:0] worst_vpn;
+    longint fills_before;
+    string counts;
+    string idle;
+
+    foreach (reads_of_walker[w]) begin
+      reads_of_walker[w] = 0;
+    end
+    fills_before = fills_received;
+    late = 0;
+    worst_wait = 0;
+    worst_younger = 0;
+    worst_vpn = '0;
+    counting_walkers = 1'b1;
+    for (int t = 0; t < length || (!traffic_done() && t < length + 4000); t++) begin
+      if (t == length) begin
+        counting_walkers = 1'b0;
+      end
+      if (t < length && outstanding_requests() + request_queue.size() < 24) begin
+        if (fresh_pages.size() == 0) begin
+          fail($sformatf("%s: no new page left for the miss stream", what));
+          break;
+        end
+        lookup(OP_LOAD, fresh_pages.pop_front());
+      end
+
+      // longest wait so far
+      foreach (outstanding[i]) begin
+        if (outstanding[i].valid) begin
+          waited = int'(cycle - outstanding[i].accepted);
+          if (waited == FILL_WAIT_LIMIT + 1) begin
+            late++;
+          end
+          if (waited >= worst_wait) begin
+            worst_wait = waited;
+            worst_vpn = outstanding[i].vpn;
+            worst_younger = younger_filled(i);
+          end
+        end
+      end
+      @(posedge clk);
+    end
+    counting_walkers = 1'b0;
+    wait_quiet(4000);
+
+    counts = "";
+    idle = "";
+    foreach (reads_of_walker[w]) begin
+      counts = $sformatf("%s %0d", counts, reads_of_walker[w]);
+      if (reads_of_walker[w] == 0) begin
+        idle = $sformatf("%s %0d", idle, w);
+      end
+    end
+    note($sformatf("backpressure: %s: %0d fills, longest fill wait %0d cycles, reads by walker%s", what,
+                   fills_received - fills_before, worst_wait, counts));
+    if (worst_wait > FILL_WAIT_LIMIT) begin
+      fail($sformatf("%s: LOAD of vpn %h waited %0d cycles for its fill while %0d younger requests were filled (%0d requests waited over %0d cycles)",
+                     what, worst_vpn, worst_wait, worst_younger, late, FILL_WAIT_LIMIT));
+    end
+    if (idle != "") begin
+      fail($sformatf("%s: walkers%s made no cache reads in %0d cycles of misses (reads by walker%s)", what, idle,
+                     length, counts));
+    end
+  endtask
+
   task automatic run_backpressure();
     logic [35:0] base;
     logic [35:0] busy;
@@ -2468,6 +2593,25 @@ module pmh_tb;
     end
     note($sformatf("backpressure: locked walk fills %0d, %0d, %0d and %0d cycles after the leaf read", lock_latency[0],
                    lock_latency[1], lock_latency[2], lock_latency[3]));
+
+    // steady misses against a slow cache port, then a slow fill port
+    watchdog_cycles = cycle + 24000;
+    map_fresh_pages(6000);
+    apb_write(REG_FDT_THRESHOLD, 32'd4);
+    fill_ready_percent = 100;
+    cache_ready_period = 4;
+    cache_latency_min = 2;
+    cache_latency_max = 2;
+    steady_misses("cache port ready one edge in four", 8000);
+    cache_ready_period = 0;
+    cache_ready_percent = 100;
+
+    cache_latency_min = 1;
+    cache_latency_max = 1;
+    fill_ready_period = 16;
+    steady_misses("fill port ready one edge in sixteen", 8000);
+    fill_ready_period = 0;
+    fill_ready_percent = 100;
   endtask
 
   task automatic run_random();
