@@ -62,6 +62,7 @@ module pmh_pdc
 
   logic [WALKERS-1:0]      fill_pick;
   logic [WALKERS-1:0]      fill_after;
+  logic                    fill_after_clock;
   logic [35:0]             fill_vpn;
   fill_t                   fill_in;
   logic                    enqueue;
@@ -80,6 +81,7 @@ module pmh_pdc
   logic                    write_go;
   logic [WALKERS-1:0]      lookup_pick;
   logic [WALKERS-1:0]      lookup_after;
+  logic                    lookup_after_clock;
   logic [35:0]             lookup_vpn;
   logic                    macro_ce;
   logic [5:0]              macro_address;
@@ -185,10 +187,17 @@ module pmh_pdc
   assign fill_pick = rotate(fill_request, fill_after);
   assign fill_grant = fill_pick;
 
-  always_ff @(posedge clk) begin
+  pmh_clock_gate fill_after_gate (
+    .clk(clk),
+    .enable(rst || |fill_request),
+    .test_enable(scan_en),
+    .gated_clk(fill_after_clock)
+  );
+
+  always_ff @(posedge fill_after_clock) begin
     if (rst) begin
       fill_after <= '0;
-    end else if (|fill_request) begin
+    end else begin
       fill_after <= above(fill_pick);
     end
   end
@@ -280,10 +289,17 @@ module pmh_pdc
   assign lookup_pick = write_slot ? '0 : rotate(lookup_request, lookup_after);
   assign lookup_grant = lookup_pick;
 
-  always_ff @(posedge clk) begin
+  pmh_clock_gate lookup_after_gate (
+    .clk(clk),
+    .enable(rst || lookup_go),
+    .test_enable(scan_en),
+    .gated_clk(lookup_after_clock)
+  );
+
+  always_ff @(posedge lookup_after_clock) begin
     if (rst) begin
       lookup_after <= '0;
-    end else if (lookup_go) begin
+    end else begin
       lookup_after <= above(lookup_pick);
     end
   end

@@ -148,6 +148,7 @@ module pmh_walk_arb
   logic [WALKERS-1:0]        candidate_next;
   logic [WALKERS-1:0]        candidate_match;
   logic [WALKERS-1:0]        candidate_after;
+  logic                      candidate_after_clock;
   logic [45:0]               candidate_line;
   logic                      candidate_granted;
   logic [WALKERS-1:0]        line_match;
@@ -160,6 +161,9 @@ module pmh_walk_arb
   logic                      unlock_turn;
   logic                      demand_turn;
   logic                      prefetch_turn;
+  logic                      unlock_after_clock;
+  logic                      demand_after_clock;
+  logic                      prefetch_after_clock;
   logic                      push;
   request_t                  push_request;
   logic                      pop;
@@ -202,6 +206,7 @@ module pmh_walk_arb
   logic                      end_fault;
   logic [WALKERS-1:0]        end_ready;
   logic [WALKERS-1:0]        end_after;
+  logic                      end_after_clock;
   logic                      fill_push;
   logic [95:0]               fill_in;
   logic                      fill_pop;
@@ -374,10 +379,17 @@ module pmh_walk_arb
     end
   end
 
-  always_ff @(posedge clk) begin
+  pmh_clock_gate candidate_after_gate (
+    .clk(clk),
+    .enable(rst || candidate_load),
+    .test_enable(scan_en),
+    .gated_clk(candidate_after_clock)
+  );
+
+  always_ff @(posedge candidate_after_clock) begin
     if (rst) begin
       candidate_after <= '0;
-    end else if (candidate_load) begin
+    end else begin
       candidate_after <= above(candidate_next);
     end
   end
@@ -417,26 +429,47 @@ module pmh_walk_arb
     end
   end
 
-  always_ff @(posedge clk) begin
+  pmh_clock_gate unlock_after_gate (
+    .clk(clk),
+    .enable(rst || unlock_turn),
+    .test_enable(scan_en),
+    .gated_clk(unlock_after_clock)
+  );
+
+  always_ff @(posedge unlock_after_clock) begin
     if (rst) begin
       unlock_after <= '0;
-    end else if (unlock_turn) begin
+    end else begin
       unlock_after <= above(request_grant);
     end
   end
 
-  always_ff @(posedge clk) begin
+  pmh_clock_gate demand_after_gate (
+    .clk(clk),
+    .enable(rst || demand_turn),
+    .test_enable(scan_en),
+    .gated_clk(demand_after_clock)
+  );
+
+  always_ff @(posedge demand_after_clock) begin
     if (rst) begin
       demand_after <= '0;
-    end else if (demand_turn) begin
+    end else begin
       demand_after <= above(request_grant);
     end
   end
 
-  always_ff @(posedge clk) begin
+  pmh_clock_gate prefetch_after_gate (
+    .clk(clk),
+    .enable(rst || prefetch_turn),
+    .test_enable(scan_en),
+    .gated_clk(prefetch_after_clock)
+  );
+
+  always_ff @(posedge prefetch_after_clock) begin
     if (rst) begin
       prefetch_after <= '0;
-    end else if (prefetch_turn) begin
+    end else begin
       prefetch_after <= above(request_grant);
     end
   end
@@ -642,10 +675,17 @@ module pmh_walk_arb
   assign end_fault = |(end_grant & walker_end_fault);
   assign fill_push = |(end_grant & walker_end_fill);
 
-  always_ff @(posedge clk) begin
+  pmh_clock_gate end_after_gate (
+    .clk(clk),
+    .enable(rst || end_any),
+    .test_enable(scan_en),
+    .gated_clk(end_after_clock)
+  );
+
+  always_ff @(posedge end_after_clock) begin
     if (rst) begin
       end_after <= '0;
-    end else if (end_any) begin
+    end else begin
       end_after <= above(end_grant);
     end
   end
