@@ -461,12 +461,25 @@ is at 1.0 GHz, the grade that the flow implements, and a trial's figures are the
      - release-r26
    * - r27
      - release 1.3 on the repaired RTL (534e502), core held at release 1.2's size, tree trial T9, eight threads;
-       routed with no violation, hold left at the ECO stage on one scan path; sign-off not run
+       routed with no violation, hold left at the ECO stage on one scan path; sign-off at 3e05b72 fails on that
+       path (-0.8 ps at SS) at both grades
      - +17.3
      - 0
      - -0.8
      - 0
      - 0
-     - \-
+     - 48,019
      - \-
      - release-r27
+   * - r28
+     - release 1.3 with rotating walker grants (042dd3e), eight threads, sign-off at 8003acd; fails port skew at
+       both grades (57.4 ps) and walk-storm clock power at 900 MHz (1.254 mW), own power check fails on idle
+       (16.1%) from 56 ungated mask flops
+     - +21.4
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 48,961
+     - 7,239
+     - release-r28
