@@ -176,3 +176,13 @@ With that test the general draw catches 27 of 30 (90%) and the control draw 19 o
 is 99.74% of lines and 99.22% of branches. Reading the arbiter for that test also showed that plain reads are
 granted lowest walker first, so under the same port pattern a high-numbered walker's plain reads might wait behind
 the others for a long time. This was not tested and stays listed as a weakness.
+
+Rotating grants
+---------------
+
+Commit 042dd3e makes the walker arbiters rotate, and commit 8003acd adds to the ``backpressure`` run two phases of
+steady misses, against a cache port that takes one request in four cycles and against a fill port ready one edge in
+sixteen. They fail on the lowest-first arbiter (a LOAD waited 8,359 cycles for its fill) and pass on the rotating
+one, so the weakness above is mended and tested. The draw of run r29 on 4513263 catches 26 of 30 (86.7%) and 17 of
+20 (85%), with survivors 2, 17, 23, 25, 99, 100 and 101 (runs/release-r29.rst). The test's second check, that every
+walker reads in each phase, alone does not catch the old arbiter in the fill-port phase.

@@ -483,3 +483,15 @@ is at 1.0 GHz, the grade that the flow implements, and a trial's figures are the
      - 48,961
      - 7,239
      - release-r28
+   * - r29
+     - release 1.3 with the rotation masks gated (4513263), ten threads; every sign-off check but port skew passes
+       at both grades (58.4 ps), own checks fail on clock insertion (403.2 ps), register skew (176.5 ps) and idle
+       tree power (0.431 mW); WNS at 900 MHz +84.7 ps
+     - +25.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 48,531
+     - 7,222
+     - release-r29

@@ -2,37 +2,37 @@ name,figure,value
 pmh,bench_hit_stream_cycles,224
 pmh,bench_hit_stream_lookups,224
 pmh,bench_pb_hit_latency_max,4
-pmh,cell_area_um2,7125.54
+pmh,cell_area_um2,7222.42
 pmh,core_area_um2,21957.6
 pmh,die_area_um2,22605
-pmh,excepted_endpoints,10040
+pmh,excepted_endpoints,10092
 pmh,exceptions,7
 pmh,hit_stream_cycles_per_lookup,1
-pmh,hold_slack_ns,0.000724
+pmh,hold_slack_ns,0.001599
 pmh,max_delays_ns,1.111
 pmh,period_ns,1.111
-pmh,power_mw,48.0507
-pmh,setup_slack_ns,0.081091
-pmh,synth_cells,43600
-pmh,timed_endpoints,75304
-pmh,wire_length_um,386193
+pmh,power_mw,47.6608
+pmh,setup_slack_ns,0.084698
+pmh,synth_cells,43863
+pmh,timed_endpoints,75646
+pmh,wire_length_um,383497
 pmh_1ghz,bench_hit_stream_cycles,224
 pmh_1ghz,bench_hit_stream_lookups,224
 pmh_1ghz,bench_pb_hit_latency_max,4
-pmh_1ghz,cell_area_um2,7125.54
+pmh_1ghz,cell_area_um2,7222.42
 pmh_1ghz,core_area_um2,21957.6
 pmh_1ghz,die_area_um2,22605
-pmh_1ghz,excepted_endpoints,10040
+pmh_1ghz,excepted_endpoints,10092
 pmh_1ghz,exceptions,7
 pmh_1ghz,hit_stream_cycles_per_lookup,1
-pmh_1ghz,hold_slack_ns,0.000724
+pmh_1ghz,hold_slack_ns,0.001599
 pmh_1ghz,max_delays_ns,1
 pmh_1ghz,period_ns,1
-pmh_1ghz,power_mw,48.8667
-pmh_1ghz,setup_slack_ns,0.02009
-pmh_1ghz,synth_cells,43600
-pmh_1ghz,timed_endpoints,75304
-pmh_1ghz,wire_length_um,386193
+pmh_1ghz,power_mw,48.7903
+pmh_1ghz,setup_slack_ns,0.025872
+pmh_1ghz,synth_cells,43863
+pmh_1ghz,timed_endpoints,75646
+pmh_1ghz,wire_length_um,383497
 pmh_bist_map,bench_hit_stream_cycles,224
 pmh_bist_map,bench_hit_stream_lookups,224
 pmh_bist_map,bench_pb_hit_latency_max,4
