@@ -221,7 +221,10 @@ $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN_NAME).odb
 
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha | $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_openroad,flow/eco.tcl,eco)
-	ECO_SWAPS=$(@D)/swaps.txt $(call run_openroad,flow/eco.tcl,eco_apply)
+	ECO_SWAPS=$(@D)/swaps.txt ECO_STEP=eco ECO_RESULT=$(@D)/swapped.odb $(call run_openroad,flow/eco.tcl,eco_apply)
+	ECO_TREE=1 ECO_BASE=$(@D)/swapped.odb $(call run_openroad,flow/eco.tcl,eco_tree)
+	ECO_SWAPS=$(@D)/tree_swaps.txt ECO_STEP=tree ECO_BASE=$(@D)/swapped.odb ECO_RESULT=$@ \
+	  $(call run_openroad,flow/eco.tcl,eco_tree_apply)
 	@cat $(@D)/eco.txt
 
 $(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN_NAME).odb

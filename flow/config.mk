@@ -163,6 +163,13 @@ export ECO_SETUP_HOLD_ROOM = 10.0
 export ECO_HOLD_SETUP_ROOM = 20.0
 # cells of a capture clock, from the register up, that may take a faster flavour for hold
 export ECO_CLOCK_DEPTH = 5
+# the clock tree's flavour swaps aim below sign-off's port skew of 50.0 ps at 1.0 GHz and the clock-tree bounds of
+# 380 ps of insertion and 150 ps of register skew, and keep this much worst hold at FF
+export ECO_PORT_SKEW_PS = 44.0
+export ECO_INSERTION_PS = 372.0
+export ECO_REGISTER_SKEW_PS = 144.0
+export ECO_TREE_HOLD_PS = 0.0
+export ECO_TREE_ROUNDS = 80
 
 # final
 # the fill takes the threshold implant of its neighbours, so each flavour has its own
