@@ -2347,6 +2347,51 @@ module pmh_tb;
     end
     snoop_percent = 0;
     wait_quiet(4000);
+
+    // pdc offers of each walker in turn, each used by a later walk in the same page directory
+    // every walker gets its own pml4 entry and pdc set, so its three offers take free ways and the later walk
+    // resumes at the leaf with one read
+    other_core_percent = 0;
+    cache_latency_min = 2;
+    cache_latency_max = 5;
+    for (int b = 0; b < 28; b++) begin
+      map_page(40'd0, region(11, 6, 40) + 36'(8 * b), 0, data_frame(region(11, 6, 40) + 36'(8 * b)),
+               FLAG_P | FLAG_RW | FLAG_US, UPPER);
+    end
+
+    blocker = 0;
+    for (int w = 0; w < 8; w++) begin
+      longint locked_before;
+      locked_before = read_locked_requests;
+      hold_locked_responses = 1'b1;
+      for (int b = 0; b < w; b++) begin
+        lookup(OP_LOAD, region(11, 6, 40) + 36'(8 * blocker));
+        blocker++;
+      end
+      start = cycle;
+      while (read_locked_requests - locked_before < longint'(w) && cycle < start + 400) begin
+        @(posedge clk);
+      end
+      if (read_locked_requests - locked_before < longint'(w)) begin
+        fail($sformatf("%0d of %0d walkers hold a read_locked before the offers of walker %0d",
+                       read_locked_requests - locked_before, w, w));
+      end
+      wait_cycles(60);
+
+      vpn = region(20 + w, 1, 16 + w) + 36'd40;
+      map_page(40'd0, vpn, 0, data_frame(vpn), FLAG_P | FLAG_RW | FLAG_US | FLAG_A, UPPER);
+      map_page(40'd0, vpn + 36'd64, 0, data_frame(vpn + 36'd64), FLAG_P | FLAG_RW | FLAG_US | FLAG_A, UPPER);
+      lookup(OP_LOAD, vpn);
+      start = cycle;
+      while (!fill_cycle_of.exists(vpn) && cycle < start + 400) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+      hold_locked_responses = 1'b0;
+      wait_quiet(2000);
+
+      walk_reads(vpn + 36'd64, 1);
+    end
   endtask
 
   // the cache takes one request in four cycles, and plain reads of other walks wait at every cycle it can take one
