@@ -31,6 +31,27 @@ proc timing {} {
   return [list [lindex $hold end] [lindex $total end] [lindex $setup end]]
 }
 
+# the clock cells above a register or a macro, from its clock pin up, at most depth of them
+# a macro's clock pin is clk, a register's CLK
+proc clock_cells {inst depth} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm clk]
+  }
+  while {$iterm ne "NULL" && [llength $cells] < $depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    set cell [[$net getFirstOutput] getInst]
+    lappend cells $cell
+    set iterm [$cell findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$cell findITerm CLK]
+    }
+  }
+  return $cells
+}
+
 if {[info exists ::env(ECO_SWAPS)]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/routed.spef
@@ -176,26 +197,6 @@ if {[info exists ::env(ECO_TREE)]} {
       skew [list [expr {[lindex $register_latest 0] - [lindex $earliest 0]}] [lindex $register_latest 1] [lindex $earliest 1]]]
   }
 
-  # the clock cells above a sink, from the sink up to the root
-  proc clock_chain {inst} {
-    set cells {}
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-      set iterm [$inst findITerm clk]
-    }
-    while {$iterm ne "NULL"} {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
-      set cell [[$net getFirstOutput] getInst]
-      lappend cells $cell
-      set iterm [$cell findITerm A]
-      if {$iterm eq "NULL"} {
-        set iterm [$cell findITerm CLK]
-      }
-    }
-    return $cells
-  }
-
   # excess of each figure over its bound, the sink that sets it and the way its clock has to move
   proc clock_excess {figures} {
     set found {}
@@ -219,7 +220,7 @@ if {[info exists ::env(ECO_TREE)]} {
     foreach target [lsort -real -decreasing -index 0 $excess] {
       lassign $target over figure name direction
       if {$over <= 0.0} break
-      set cells [clock_chain [lindex [dict get $clock_sinks $name] 2]]
+      set cells [clock_cells [lindex [dict get $clock_sinks $name] 2] inf]
       foreach cell $cells {
         set master [[$cell getMaster] getName]
         set flavour [expr {$direction eq "faster" ? [faster $master] : [slower $master]}]
@@ -358,25 +359,6 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
   }
   lappend short [list [get_property $path endpoint] [get_property $path slack] $swapped]
 }
-# a macro's clock pin is clk, a register's CLK
-proc capture_cells {inst} {
-  set cells {}
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL"} {
-    set iterm [$inst findITerm clk]
-  }
-  while {$iterm ne "NULL" && [llength $cells] < $::env(ECO_CLOCK_DEPTH)} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
-    set cell [[$net getFirstOutput] getInst]
-    lappend cells $cell
-    set iterm [$cell findITerm A]
-    if {$iterm eq "NULL"} {
-      set iterm [$cell findITerm CLK]
-    }
-  }
-  return $cells
-}
 # one clock cell tried in a flavour, kept only where it lifts the endpoint and costs neither the worst hold, the hold
 # total nor setup
 proc try_clock_swap {cell master flavour endpoint slack} {
@@ -406,7 +388,7 @@ foreach entry $short {
     continue
   }
   set slack [get_property $endpoint slack_min]
-  foreach cell [capture_cells [sta::sta_to_db_inst [$endpoint instance]]] {
+  foreach cell [clock_cells [sta::sta_to_db_inst [$endpoint instance]] $::env(ECO_CLOCK_DEPTH)] {
     set master [[$cell getMaster] getName]
     while {$slack < $margin && [set flavour [faster $master]] ne "" && ![dict exists $swaps [$cell getName]]} {
       set lifted [try_clock_swap $cell $master $flavour $endpoint $slack]
