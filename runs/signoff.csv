@@ -8,11 +8,11 @@ pmh,die_area_um2,22605
 pmh,excepted_endpoints,10092
 pmh,exceptions,7
 pmh,hit_stream_cycles_per_lookup,1
-pmh,hold_slack_ns,0.001599
+pmh,hold_slack_ns,0.000522
 pmh,max_delays_ns,1.111
 pmh,period_ns,1.111
-pmh,power_mw,47.6608
-pmh,setup_slack_ns,0.084698
+pmh,power_mw,47.6612
+pmh,setup_slack_ns,0.087098
 pmh,synth_cells,43863
 pmh,timed_endpoints,75646
 pmh,wire_length_um,383497
@@ -25,11 +25,11 @@ pmh_1ghz,die_area_um2,22605
 pmh_1ghz,excepted_endpoints,10092
 pmh_1ghz,exceptions,7
 pmh_1ghz,hit_stream_cycles_per_lookup,1
-pmh_1ghz,hold_slack_ns,0.001599
+pmh_1ghz,hold_slack_ns,0.000522
 pmh_1ghz,max_delays_ns,1
 pmh_1ghz,period_ns,1
-pmh_1ghz,power_mw,48.7903
-pmh_1ghz,setup_slack_ns,0.025872
+pmh_1ghz,power_mw,48.7907
+pmh_1ghz,setup_slack_ns,0.025862
 pmh_1ghz,synth_cells,43863
 pmh_1ghz,timed_endpoints,75646
 pmh_1ghz,wire_length_um,383497
