@@ -89,7 +89,7 @@ delays do not depend on the period, so the figures hold for both grades. Inserti
 input to the clock pins of the registers and macros. The ``clk`` tree also reaches 10 macro clock pins (the replay
 queue's register file has two).
 
-.. list-table:: Clock tree of run r26 (release 1.3)
+.. list-table:: Clock tree of run r30 (release 1.3)
    :header-rows: 1
    :widths: 9 9 14 20 12 12 24
 
@@ -102,52 +102,54 @@ queue's register file has two).
      - Clock gates by level
    * - ``clk``
      - SS
-     - 8,302
-     - 223.9 and 369.7
-     - 145.8
-     - 501
-     - 123 at level 1, 264 at level 2
+     - 8,344
+     - 236.8 and 379.7
+     - 142.9
+     - 515
+     - 124 at level 1, 264 at level 2
    * - ``clk``
      - FF
-     - 8,302
-     - 131.6 and 215.5
-     - 83.9
-     - 501
-     - 123 at level 1, 264 at level 2
+     - 8,344
+     - 139.2 and 248.2
+     - 108.9
+     - 515
+     - 124 at level 1, 264 at level 2
    * - ``pclk``
      - SS
      - 103
-     - 89.9 and 124.8
-     - 34.9
+     - 91.2 and 126.6
+     - 35.4
      - 9
      - 3 at level 1
    * - ``pclk``
      - FF
      - 103
-     - 52.2 and 64.9
-     - 12.6
+     - 52.7 and 66.0
+     - 13.3
      - 9
      - 3 at level 1
 
 The tree is built by the flow itself and balanced by the level at which each sink taps it (Hedgehog-PMH Specification,
 section Clock tree). A BUFx12f root at the ``clk`` pin drives five BUFx8 region drivers, each over at most 16 sinks of
-one region of the floorplan, over trunk wires on M5 to M7. Below them, BUFx4 branch and leaf buffers reach 123
-first-level clock gates and 102 ungated flops. Each whole gate drives its flops through two BUFx4 levels, and the other
-gates are cloned beside their flops (241 clones). No delay buffer sits on a port register's clock. The earliest ``clk``
-register is a held entry of the selector's line buffer 1 (``lookup.selector.buffers[1]``). The latest is
-``apb.free_prefetch_enable`` at SS and a valid bit of SQ group 2 at FF. The macro clock pins lie between 272.3 and
-355.9 ps at SS. Sign-off measures skew only among the port registers, against 5% of the period (55.6 ps at 900 MHz,
-50.0 ps at 1.0 GHz). Run r26 passes it at both grades with 48.7 ps, at the ``snoop_rsp_retry`` register, and setup
-and hold are met on the propagated tree. The tree takes 1.318 mW in walk-storm at 900 MHz, 26.1% of the standard-cell
-power and 9.4% of the total with the Liberty macro power, and 0.446 mW in idle. At 1.0 GHz it takes 1.432 mW in
-walk-storm and 0.495 mW in idle. These power figures are *estimates* (section Power).
+one region of the floorplan, over trunk wires on M5 to M7. Below them, BUFx4 branch and leaf buffers reach 124
+first-level clock gates and the ungated flops. Each whole gate drives its flops through two BUFx4 levels, and the other
+gates are cloned beside their flops. No delay buffer sits on a port register's clock. The earliest ``clk`` register is a
+held entry of the selector's line buffer 0 (``lookup.selector.buffers[0]``). The latest is a VPN bit of the lookup's L1
+register (``lookup.l1_vpn[31]``) at SS and an age bit of SQ group 2 (``lookup.sq.age[18]``) at FF. The macro clock pins
+lie between 260.8 and 356.4 ps at SS. Sign-off measures skew only among the port registers, against 5% of the period
+(55.6 ps at 900 MHz, 50.0 ps at 1.0 GHz). Run r30 passes it at both grades. Its port registers lie within 48.3 ps of the
+mean ``clk`` arrival (296.6 ps) at SS, the furthest being ``l2t_fill_data[57]``, and within 49.6 ps of it (176.7 ps) at
+FF, the furthest being ``lookup.l0_valid``. Setup and hold are met on the propagated tree. The tree takes 1.306 mW in
+walk-storm at 900 MHz, 25.5% of the standard-cell power and 9.3% of the total with the Liberty macro power, and 0.432 mW
+in idle. At 1.0 GHz it takes 1.434 mW in walk-storm and 0.479 mW in idle. These power figures are *estimates* (section
+Power).
 
 The timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the latency from the clock pin with the
-board driver left out: 210.7 and 353.8 ps for ``clk`` at SS, 125.3 and 208.2 ps at FF, 76.5 and 108.7 ps for ``pclk`` at
-SS and 45.8 and 57.5 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears the driver, and
-fails if they differ. With the constraints' BUFx2 driver the latency is 13.2 to 15.9 ps longer at SS and 6.3 to 7.3 ps
-at FF for ``clk``, so the core must time the clock pins with its own driver and edge rate. Against release 1.1 (136.95
-to 412.75 ps at SS) the greatest latency is 59 ps shorter and the spread 133 ps narrower.
+board driver left out: 224.04 and 364.63 ps for ``clk`` at SS, 133.09 and 241.21 ps at FF, 77.81 and 110.47 ps for
+``pclk`` at SS and 46.29 and 58.65 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears
+the driver, and fails if they differ. With the constraints' BUFx2 driver the latency is 12.72 to 15.03 ps longer at SS
+and 6.13 to 6.95 ps at FF for ``clk``, so the core must time the clock pins with its own driver and edge rate. Against
+release 1.1 (136.95 to 412.75 ps at SS) the greatest latency is 48 ps shorter and the spread 135 ps narrower.
 
 Contracts of the surrounding blocks
 -----------------------------------
@@ -265,7 +267,7 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
 ``scan_en`` low at the functional periods. Every flop except the four of the two reset synchronizers is scanned.
 ``scan_in[i]`` feeds chain i and chain i ends at ``scan_out[i]``.
 
-.. list-table:: Scan chains of run r26 (release 1.3)
+.. list-table:: Scan chains of run r30 (release 1.3)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -275,16 +277,16 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
      - Shift cycles
    * - 0 to 14
      - ``clk``
-     - 553 or 554
-     - 554 for a load, overlapped with the unload of the previous pattern
+     - 555 to 558
+     - 558 for a load, overlapped with the unload of the previous pattern
    * - 15
      - ``pclk``
      - 101
-     - Shifts in the same cycles as the ``clk`` chains, its data padded to 554
+     - Shifts in the same cycles as the ``clk`` chains, its data padded to 558
 
-The 16 chains hold 8,401 flops, so a pattern takes 554 shift cycles (5.54 us at 10 ns) and its capture cycles. No
+The 16 chains hold 8,443 flops, so a pattern takes 558 shift cycles (5.58 us at 10 ns) and its capture cycles. No
 ATPG pattern set is delivered, and no fault coverage has been computed. ``scripts/scan_shift.py`` shifted a pattern
-through every chain of run r26's final netlist.
+through every chain of run r30's final netlist.
 
 Power
 -----
@@ -295,7 +297,7 @@ testbench runs ``test=walk_storm``, ``test=partial_load`` and ``test=idle`` with
 over a window of 1,000 ``clk`` cycles once the workload has settled, and it annotates every cell pin. The clock tree
 column holds the tree buffers and clock gates. The registers' own clock-pin power is in the sequential column.
 
-.. list-table:: Power at TT in mW, run r26 (release 1.3)
+.. list-table:: Power at TT in mW, run r30 (release 1.3)
    :header-rows: 1
    :widths: 14 9 14 9 10 12 8 9 9 8
 
@@ -312,88 +314,88 @@ column holds the tree buffers and clock gates. The registers' own clock-pin powe
    * - walk-storm
      - 900 MHz
      - 821.6 to 1,932.6
-     - 1.318
-     - 1.709
-     - 1.988
-     - 0.032
-     - 5.046
-     - 9.003
-     - 14.049
+     - 1.306
+     - 1.715
+     - 2.055
+     - 0.0415
+     - 5.117
+     - 8.964
+     - 14.081
    * - partial load
      - 900 MHz
      - 821.6 to 1,932.6
-     - 0.676
-     - 0.557
-     - 0.469
-     - 0.035
-     - 1.738
+     - 0.667
+     - 0.569
+     - 0.527
+     - 0.0465
+     - 1.809
      - 2.147
-     - 3.885
+     - 3.956
    * - idle
      - 900 MHz
      - 630.5 to 1,741.5
-     - 0.446
-     - 0.135
-     - 0.074
-     - 0.037
-     - 0.692
+     - 0.432
+     - 0.138
+     - 0.078
+     - 0.0490
+     - 0.697
      - 1.160
-     - 1.852
+     - 1.857
    * - walk-storm
      - 1.0 GHz
      - 755.5 to 1,755.5
-     - 1.432
-     - 1.846
-     - 2.181
-     - 0.032
-     - 5.492
-     - 9.878
-     - 15.370
+     - 1.434
+     - 1.877
+     - 2.291
+     - 0.0415
+     - 5.644
+     - 9.860
+     - 15.503
    * - partial load
      - 1.0 GHz
      - 755.5 to 1,755.5
-     - 0.746
-     - 0.600
-     - 0.503
-     - 0.035
-     - 1.884
+     - 0.735
+     - 0.613
+     - 0.566
+     - 0.0465
+     - 1.960
      - 2.213
-     - 4.098
+     - 4.174
    * - idle
      - 1.0 GHz
      - 572.5 to 1,572.5
-     - 0.495
-     - 0.149
-     - 0.082
-     - 0.037
-     - 0.763
+     - 0.479
+     - 0.153
+     - 0.087
+     - 0.0490
+     - 0.768
      - 1.160
-     - 1.924
+     - 1.928
 
-Idle and partial load take 13.7% and 34.4% of the walk-storm standard-cell power at 900 MHz and 13.9% and 34.3% at
-1.0 GHz. The specification allows 15% and 40%, and release 1.3 holds idle to 14.5% at 900 MHz (Hedgehog-PMH
-Specification, section Power targets). Walk-storm leakage is 31.7 uW at 900 MHz and 32.0 uW at 1.0 GHz. The macro
-figures come from the kit's typical-only fake SRAM views, so they and the totals are *estimates*. For the power grid
-the specification counts each macro at 4 mW when enabled and 0.3 mW when not, which gives 32.3 mW in walk-storm
-(eight macros enabled, stride bank 0 never), 24.9 mW in partial load and 2.7 mW in idle at either grade.
+Idle and partial load take 13.6% and 35.4% of the walk-storm standard-cell power at 900 MHz and 13.6% and 34.7% at 1.0
+GHz. The specification allows 15% and 40%, and release 1.3 holds idle to 14.5% at 900 MHz (Hedgehog-PMH Specification,
+section Power targets). Walk-storm leakage is 41.5 uW at both grades. The macro figures come from the kit's typical-only
+fake SRAM views, so they and the totals are *estimates*. For the power grid the specification counts each macro at 4 mW
+when enabled and 0.3 mW when not, which gives 32.3 mW in walk-storm (eight macros enabled, stride bank 0 never), 24.9 mW
+in partial load and 2.7 mW in idle at either grade.
 
-Sign-off's power check reads 48.05 mW for walk-storm at 900 MHz (4.22 mW of cells and 43.83 mW of macros), of which
-1.18 mW is the clock network, and 48.87 mW at 1.0 GHz (4.42 and 44.45 mW, clock network 1.25 mW). It averages over
-the whole ``test=walk_storm`` run (3,625 ns at 900 MHz, 3,424 ns at 1.0 GHz), reset and ramp included, and adds the
+Sign-off's power check reads 47.66 mW for walk-storm at 900 MHz (4.30 mW of cells and 43.36 mW of macros), of which 1.17
+mW is the clock network, and 48.79 mW at 1.0 GHz (4.72 and 44.07 mW, clock network 1.29 mW). It averages over the whole
+``test=walk_storm`` run (3,704.6 ns at 900 MHz, 3,243.5 ns at 1.0 GHz), reset and ramp included, and adds the
 specification's 4 mW to each macro's Liberty power, whereas the table covers the steady window and gives the Liberty
 macro power alone.
 
 Static IR drop
 --------------
 
-``scripts/ir.py`` (``make ir``) solves the grid of run r26 with OpenROAD's PDNSim at 1.25 times walk-storm power at
+``scripts/ir.py`` (``make ir``) solves the grid of run r30 with OpenROAD's PDNSim at 1.25 times walk-storm power at
 each grade, fed from the bump sites of the 50 um grid that fall on the die (11 for VDD and 12 for VSS, on M9). The
-macros are counted as above. At 1.0 GHz, the worst case, the load is 5.49 mW of cells and 32.3 mW of macros, 47.24 mW
-in all. The worst drop is 8.08 mV (1.15%) on VDD, at a power pin of the sampling-table way macro ``lookup.sq.ways[1]``
+macros are counted as above. At 1.0 GHz, the worst case, the load is 5.64 mW of cells and 32.3 mW of macros, 47.43 mW
+in all. The worst drop is 8.14 mV (1.16%) on VDD, at a power pin of the sampling-table way macro ``lookup.sq.ways[1]``
 in the southwest, and 9.68 mV (1.38%) on VSS, at a pin of the replay queue's register file at the north edge, against
 the specification's 3% (21 mV). In the standard-cell rows the drop stays between about 1 and 5 mV.
 
-.. list-table:: Static IR drop of run r26 at 1.25 times walk-storm power (*estimates*)
+.. list-table:: Static IR drop of run r30 at 1.25 times walk-storm power (*estimates*)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -402,13 +404,13 @@ the specification's 3% (21 mV). In the standard-cell rows the drop stays between
      - Worst VDD drop
      - Worst VSS drop
    * - 1.0 GHz
-     - 47.24
-     - 8.08 mV (1.15%)
+     - 47.43
+     - 8.14 mV (1.16%)
      - 9.68 mV (1.38%)
    * - 900 MHz
-     - 46.68
-     - 8.04 mV (1.15%)
-     - 9.66 mV (1.38%)
+     - 46.77
+     - 8.09 mV (1.16%)
+     - 9.65 mV (1.38%)
 
 The worst places are the same at both grades. The map of the 1.0 GHz solution is in runs/ir_map.png, drawn by
 ``scripts/ir_png.py`` from the 2 um bins of the solution, with the bump sites and the macro outlines. Since the macro
@@ -612,4 +614,5 @@ Release 1.3 is not signed off in full, because two of the project's own bounds a
 - At the tree stage the port registers lie 49.0 ps from the mean arrival, against 45 ps. Sign-off reads 48.7 ps
   on the final tree, against its 50.0 ps at 1.0 GHz.
 
-The clock-tree, scan, power, IR and timing-model figures in these notes are run r26's.
+The clock-tree, scan, power and IR figures in these notes are run r30's, and the timing-model comparison under
+Hand-off views is run r26's.
