@@ -257,7 +257,7 @@ turn, a run with a stuck-at-0 and one with a stuck-at-1 planted in that macro's 
 ``bist_fail`` high and exactly that macro's bit set in BIST_STATUS. It also reads BIST_STATUS around ``rst_n`` alone
 and ``presetn`` alone, each during a run and after one, around ``bist_mode`` lowered before ``bist_done``, and around
 ``bist_mode`` lowered just as the engine's done rises. Sign-off runs it on the final netlist from three random starts
-and from all ones. It passed on the final netlists of run r21 (release 1.1), run r25 (release 1.2) and run r26
+and from all ones. It passed on the final netlists of run r21 (release 1.1), run r25 (release 1.2) and run r30
 (release 1.3).
 
 Scan test
@@ -572,8 +572,8 @@ hand:
   at their outlines and pins, and every macro timing, power and IR figure is an estimate.
 - LVS. The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and finds no short or
   open, but extracts no device.
-- DRC. The kit's deck runs over a sample of the die's windows (48 on run r26, at each grade), and markers of the 16
-  rules that stock blocks also break are not judged.
+- DRC. The kit's deck runs over a sample of the die's windows (48 of 238 on run r30, at each grade), and markers of
+  the 15 rules that stock blocks also break are not judged.
 - The timing models carry neither OCV nor clock uncertainty, as stated under Hand-off views.
 - Equivalence is proved with ``scan_en`` and ``test_mode`` low. The scan path is checked by ``scripts/scan_shift.py``,
   which shifts a pattern through every chain of the final netlist, and no ATPG has been run.
@@ -603,16 +603,17 @@ signed off with SIGNOFF PASS, also under ``--release``, with every one of the pr
 rebuilds the block from synthesis with a new clock tree and the function of release 1.1, so its netlist, parasitics
 and timing models replace release 1.1's in full, with the same outline, pins and pin order.
 
-Release 1.3 hands off the views of run r26. Its flow stages were built by ``make`` from a clean clone of commit
-106b480, and sign-off and the project's own checks ran on that build at commit fc16e11, which changes no stage input.
-Both configurations, ``signoff/pmh.toml`` at 900 MHz and ``signoff/pmh_1ghz.toml`` at 1.0 GHz, give SIGNOFF PASS,
-also under ``--release``. The function, outline, pins and pin order are release 1.2's, but the block is placed and
-routed again on the 1.0 GHz constraints, so its netlist, parasitics and timing models replace release 1.2's in full.
-Release 1.3 is not signed off in full, because two of the project's own bounds are missed and stay pending:
+Release 1.3 hands off the views of run r30. Its stages through detailed routing were built by ``make`` from a clean
+clone of commit 4513263 (run r29), and the ECO stage and the stages after it by ``make`` at 853834f, which
+changes no input of the earlier stages. Both configurations, ``signoff/pmh.toml`` at 900 MHz and
+``signoff/pmh_1ghz.toml`` at 1.0 GHz, give SIGNOFF PASS, also under ``--release``. The outline, pins and pin order
+are release 1.2's. The function is release 1.2's with the stride table's reset, the APB crossing's reset handling and
+the walker arbiters' rotating grants changed, and the block is placed
+and routed again on the 1.0 GHz constraints, so its netlist, parasitics and timing models replace release 1.2's in
+full. Release 1.3 is not signed off in full, because two of the project's own bounds are missed and stay pending:
 
-- The idle clock tree takes 0.446 mW at 900 MHz, against release 1.2's bound of 0.424 mW (an *estimate*).
-- At the tree stage the port registers lie 49.0 ps from the mean arrival, against 45 ps. Sign-off reads 48.7 ps
-  on the final tree, against its 50.0 ps at 1.0 GHz.
+- The idle clock tree takes 0.432 mW at 900 MHz, against release 1.2's bound of 0.424 mW (an *estimate*).
+- At the tree stage the port registers lie 55.2 ps from the mean arrival, against 45 ps. The ECO stage's clock swaps
+  bring them to 48.3 ps at SS and 49.6 ps at FF on the final tree, within sign-off's 50.0 ps at 1.0 GHz.
 
-The clock-tree, scan, power and IR figures in these notes are run r30's, and the timing-model comparison under
-Hand-off views is run r26's.
+Every figure of the block in these notes is run r30's.

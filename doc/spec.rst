@@ -536,13 +536,15 @@ budgets).
      - 357
 
 The table is release 1.2's. Its latest register is a replacement-state register of PB group 2 at 357 ps, and the
-earliest a fill-data register of the lookup at 224 ps, so the spread is 133 ps. Run r26 (release 1.3) builds the same
-tree on the placement at 1.0 GHz. Its latest register is ``apb.free_prefetch_enable`` at 369.7 ps and its earliest a
-held entry of the selector's line buffer 1 at 223.9 ps, so the spread is 145.8 ps. At the tree stage, on placement
-wires, it read 393.3 ps and 145.8 ps. The bound is 380 ps for the latest register and 150 ps for the spread. Port
-budgets count from the mean arrival of every register of the clock, and the port registers must lie within the skew
-limit of section Timing budgets. In run r26 the farthest lay 49.0 ps from the mean at the tree stage at SS with OCV and
-48.7 ps at sign-off, and no delay buffer sits on a port register's clock.
+earliest a fill-data register of the lookup at 224 ps, so the spread is 133 ps. Release 1.3 builds the same tree on
+the placement at 1.0 GHz. In run r30 the routed tree puts the latest register at 403.2 ps and the spread at
+176.5 ps, and the ECO stage then swaps the threshold flavour of clock cells, faster above late sinks and slower above
+early ones, with no cell moved and no wire changed. The final tree's latest register is ``lookup.l1_vpn[31]`` at
+379.7 ps and its earliest a held entry of the selector's line buffer 0 at 236.8 ps, so the spread is 142.9 ps. The
+bound is 380 ps for the latest register and 150 ps for the spread. Port budgets count from the mean arrival of every
+register of the clock, and the port registers must lie within the skew limit of section Timing budgets. In run r30
+the farthest lay 55.2 ps from the mean at the tree stage at SS with OCV, and 48.3 ps at SS and 49.6 ps at FF at
+sign-off after the ECO stage's swaps. No delay buffer sits on a port register's clock.
 
 Small changes to the tree have moved that figure by tens of picoseconds (39.9 to 91.3 ps over the tree trials of
 release 1.2), so every tree trial and the tree stage are judged against 45 ps at SS for the 1.0 GHz grade. A delay

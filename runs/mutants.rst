@@ -186,3 +186,20 @@ sixteen. They fail on the lowest-first arbiter (a LOAD waited 8,359 cycles for i
 one, so the weakness above is mended and tested. The draw of run r29 on 4513263 catches 26 of 30 (86.7%) and 17 of
 20 (85%), with survivors 2, 17, 23, 25, 99, 100 and 101 (runs/release-r29.rst). The test's second check, that every
 walker reads in each phase, alone does not catch the old arbiter in the fill-port phase.
+
+PDC offers
+----------
+
+Survivor 23 of run r29's draw forces bit 0 of the level that one walker offers to the PDC. Commit 96ddaad adds to
+the ``invalidation`` run a walk on each walker in turn, with the lower walkers held on read_locked responses, whose
+PML4E, PDPTE and PDE offers go to a PDC set of their own. A later walk in the same page directory must resume at the
+leaf with one read and return the right translation. Applied by hand to each walker, the mutant ends that walk with
+a wrong NOT_PRESENT fault, and run r30's draw catches mutant 23 with it (27 of 30, 90%).
+
+Survivor 100 takes ``table_clear`` out of the PDC's drop of a queued fill at its write. The table is cleared only
+when a drain completes, and the drain waits for the walkers to be idle over three quiet cycles, which includes an
+empty PDC queue, no write in progress and no fill request (Hedgehog-PMH Interface, Drain: invalidation and root change). So no fill is written in
+the cycle of a clear. The epoch also flips on the same edge, so a queued fill would be dropped by the epoch compare
+as well. A bench probe counted 56 table clears over the twelve runs, none of them with a PDC write, a queued fill or
+a fill request. No test can tell the mutant at the ports, and none was added. Survivors 2, 17, 25, 99 and 101 stay
+as listed above.

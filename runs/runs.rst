@@ -495,3 +495,15 @@ is at 1.0 GHz, the grade that the flow implements, and a trial's figures are the
      - 48,531
      - 7,222
      - release-r29
+   * - r30
+     - run r29's routed database with the ECO stage's clock swaps (9b360a8), ten threads; SIGNOFF PASS at both
+       grades (port skew 48.3 ps at SS, 49.6 ps at FF), own checks pass but the idle tree (0.432 mW); WNS at
+       900 MHz +87.1 ps
+     - +25.9
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 48,531
+     - 7,222
+     - release-r30
