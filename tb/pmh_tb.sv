@@ -2121,6 +2121,28 @@ module pmh_tb;
     end
   endtask
 
+  // the lower walkers held on read_locked responses, so that the next walk goes to walker w
+  task automatic hold_lower_walkers(input int w, input logic [35:0] blockers, inout int blocker, input string next);
+    longint locked_before;
+    longint start;
+
+    locked_before = read_locked_requests;
+    hold_locked_responses = 1'b1;
+    for (int b = 0; b < w; b++) begin
+      lookup(OP_LOAD, blockers + 36'(8 * blocker));
+      blocker++;
+    end
+    start = cycle;
+    while (read_locked_requests - locked_before < longint'(w) && cycle < start + 400) begin
+      @(posedge clk);
+    end
+    if (read_locked_requests - locked_before < longint'(w)) begin
+      fail($sformatf("%0d of %0d walkers hold a read_locked before %s %0d",
+                     read_locked_requests - locked_before, w, next, w));
+    end
+    wait_cycles(60);
+  endtask
+
   task automatic run_invalidation();
     logic [35:0] base;
     logic [35:0] vpn;
@@ -2190,22 +2212,7 @@ module pmh_tb;
     map_range(region(11, 6, 6), 224, 0, 0, 100, UPPER);
     blocker = 0;
     for (int w = 0; w < 8; w++) begin
-      longint locked_before;
-      locked_before = read_locked_requests;
-      hold_locked_responses = 1'b1;
-      for (int b = 0; b < w; b++) begin
-        lookup(OP_LOAD, region(11, 6, 6) + 36'(8 * blocker));
-        blocker++;
-      end
-      start = cycle;
-      while (read_locked_requests - locked_before < longint'(w) && cycle < start + 400) begin
-        @(posedge clk);
-      end
-      if (read_locked_requests - locked_before < longint'(w)) begin
-        fail($sformatf("%0d of %0d walkers hold a read_locked before the walk on walker %0d",
-                       read_locked_requests - locked_before, w, w));
-      end
-      wait_cycles(60);
+      hold_lower_walkers(w, region(11, 6, 6), blocker, "the walk on walker");
       vpn = other + 36'(8 * w);
       lookup(OP_LOAD, vpn);
       start = cycle;
@@ -2361,22 +2368,7 @@ module pmh_tb;
 
     blocker = 0;
     for (int w = 0; w < 8; w++) begin
-      longint locked_before;
-      locked_before = read_locked_requests;
-      hold_locked_responses = 1'b1;
-      for (int b = 0; b < w; b++) begin
-        lookup(OP_LOAD, region(11, 6, 40) + 36'(8 * blocker));
-        blocker++;
-      end
-      start = cycle;
-      while (read_locked_requests - locked_before < longint'(w) && cycle < start + 400) begin
-        @(posedge clk);
-      end
-      if (read_locked_requests - locked_before < longint'(w)) begin
-        fail($sformatf("%0d of %0d walkers hold a read_locked before the offers of walker %0d",
-                       read_locked_requests - locked_before, w, w));
-      end
-      wait_cycles(60);
+      hold_lower_walkers(w, region(11, 6, 40), blocker, "the offers of walker");
 
       vpn = region(20 + w, 1, 16 + w) + 36'd40;
       map_page(40'd0, vpn, 0, data_frame(vpn), FLAG_P | FLAG_RW | FLAG_US | FLAG_A, UPPER);
