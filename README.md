@@ -18,8 +18,10 @@ that also swaps the flavour of ten clock cells so that the port registers, the c
 meet their bounds. Both `signoff/pmh.toml` (900 MHz, the specification's limits) and `signoff/pmh_1ghz.toml`
 (1.0 GHz) give **SIGNOFF PASS**. Every own check of the final database passes but one, the idle clock tree, which
 takes 0.432 mW at 900 MHz against release 1.2's bound of 0.424 mW. The tree stage's port figure (55.2 ps against
-45 ps) also stays missed, on the tree that the ECO stage then corrects. **Release 1.3 is therefore not signed off in full**, and both misses stand in
-signoff/pending. Release 1.2 (run r25) stays signed off in full at 27f2f89.
+45 ps) also stays missed, on the tree that the ECO stage then corrects. **Release 1.3 is therefore not signed off
+in full**, and both misses stand in signoff/pending. Release 1.2 (run r25) stays signed off in full at 27f2f89. The
+table gives run r30's figures: the ECO stage and the stages after it built at 853834f, sign-off with `--release` and
+the own checks run on that build at fc6f1a5.
 
 | target | bound | run r30, 900 MHz | run r30, 1.0 GHz | state |
 |---|---|---|---|---|
@@ -43,7 +45,7 @@ signoff/pending. Release 1.2 (run r25) stays signed off in full at 27f2f89.
 | static IR drop at 1.25 times walk-storm, macros at 4 mW, bump sources | <= 3% per rail | VDD 1.16%, VSS 1.38% (*estimate*) | VDD 1.16%, VSS 1.38% (*estimate*) | met |
 | idle power | <= 14.5% at 900 MHz, <= 15% | 13.62%, scripts/power.py (*estimate*) | 13.61% (*estimate*) | met |
 | partial-load power | <= 40% of walk-storm | 35.36% (*estimate*) | 34.73% (*estimate*) | met |
-| standard-cell leakage, walk-storm, TT | <= 97 uW | 41.5 uW (*estimate*) | 41.4 uW (*estimate*) | met |
+| standard-cell leakage, walk-storm, TT | <= 97 uW | 41.5 uW (*estimate*) | 41.5 uW (*estimate*) | met |
 | DRC, LVS, GDS | no error beyond a stock block's | DRC and LVS pass | the same | met |
 | testbench, gate-level, equivalence | every run passes | bench 16 of 16, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | the same | met |
 | memory BIST on the final netlist, a fail bit for each macro | every macro tested, a fault in any one found and named | `mbist` on the synthesized and final netlists, a stuck-at-0 and a stuck-at-1 in each macro setting exactly its bit, resets alone during and after a run | the same | met |
@@ -115,7 +117,7 @@ Run r30's worst hold is +0.5 ps at FF.
 | `make test` | the test command, which CI runs: lock, design, bench, mutants and coverage of signoff/pmh.toml (`signoff run signoff/pmh.toml --only lock,design,bench,mutants,coverage`) |
 | `make model` | the Murphi models of the locked update and of the lookup pipeline (rumur) |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under build/pmh/ |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | scan chains, clock tree, global and detailed routing, threshold swaps for setup and hold, fill and GDS |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | scan chains, clock tree, global and detailed routing, threshold swaps for setup and hold and for the clock tree's balance, fill and GDS |
 | `make views` | the hand-off views: LEF, netlist, Liberty and SPEF for each corner, SDC for each mode of each grade, GDS |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` on both grades and the project's own checks at both |
 | `make own-checks` | floorplan, pin, cell, scan-shift, reset, power, IR and clock-tree checks of the project's own |
