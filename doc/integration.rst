@@ -485,11 +485,11 @@ Their arcs are those of the functional mode, and none depends on the period:
 at SS in the functional mode, both without OCV and uncertainty. It reads each clock-to-output table as an STA tool
 does, at the external load plus the output pin's own capacitance, which the model sets to the block's port net. Over
 all 760 inputs every setup arc equals flat timing. Over the 268 timed outputs at the constraints' 5 fF the model is
-slower than flat timing by 9.7 to 15.2 ps in run r26, because its base delay already holds the 5 fF that the
+slower than flat timing by 9.7 to 15.2 ps in run r30, because its base delay already holds the 5 fF that the
 constraints put on each port while the model was written. The table gives the worst bit of each port group in flat
 timing.
 
-.. list-table:: Slow timing model against flat timing of run r26, SS, functional mode
+.. list-table:: Slow timing model against flat timing of run r30, SS, functional mode
    :header-rows: 1
    :widths: 28 18 24 10 10 10
 
@@ -502,51 +502,51 @@ timing.
    * - West, L2 TLB
      - ``l2t_fill_ready``
      - setup to ``clk``, fall
-     - 99.1
-     - 99.1
+     - 175.1
+     - 175.1
      - 0.0
    * - West, L2 TLB
-     - ``l2t_fill_data[43]``
+     - ``l2t_req_ready``
      - ``clk`` to output, rise
-     - 588.1
-     - 574.6
-     - +13.5
+     - 642.5
+     - 627.3
+     - +15.2
    * - East, cache and snoop
      - ``cache_req_ready``
      - setup to ``clk``, rise
-     - 40.3
-     - 40.3
+     - 47.3
+     - 47.3
      - 0.0
    * - East, cache and snoop
-     - ``cache_req_tag[1]``
-     - ``clk`` to output, fall
-     - 610.9
-     - 600.1
-     - +10.8
+     - ``cache_req_wdata[56]``
+     - ``clk`` to output, rise
+     - 606.2
+     - 591.1
+     - +15.0
    * - North, load training and stores
      - ``st_wait_valid``
      - setup to ``clk``, fall
-     - 108.9
-     - 108.9
+     - 112.2
+     - 112.2
      - 0.0
    * - North, load training and stores
-     - ``st_rel_valid``
+     - ``st_rel_id[3]``
      - ``clk`` to output, rise
-     - 690.4
-     - 677.8
+     - 564.6
+     - 551.8
      - +12.7
    * - South, APB and BIST
      - ``apb_paddr[3]``
      - setup to ``pclk``, rise
-     - 433.7
-     - 433.7
+     - 440.7
+     - 440.7
      - 0.0
    * - South, APB and BIST
-     - ``apb_prdata[0]``
+     - ``apb_prdata[1]``
      - ``pclk`` to output, rise
-     - 311.2
-     - 296.9
-     - +14.2
+     - 316.3
+     - 302.3
+     - +14.0
 
 The margin shrinks as the load grows, fastest on the long port nets of the store unit's outputs (``st_rel_valid``
 had 10.9 fF of its own in run r17), and at 20 fF the worst output of run r17 was 1.4 ps optimistic. For loads well

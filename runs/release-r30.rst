@@ -98,6 +98,22 @@ its bound of 0.424 mW. Its power is switching in the ungated part of the tree (t
 buffers that reach the gate clones beside their flops), which no flavour swap changes, and the tree trials T6 and T7
 (runs/trials-1ghz.rst) that shortened it moved insertion, skew and the port registers past their bounds.
 
+Rebuild and release run
+-----------------------
+
+At 853834f, whose flow/eco.tcl merges the clock-cell walk of the hold swaps and the tree swaps into one procedure,
+``make final views THREADS=10`` reran the ECO stage and the stages after it in the same folder. The ECO record and
+the tree swaps are the same, and the final DEF, netlist and SPEF and every view (LEF and the three Liberty files)
+have the same SHA-256 as the first build. ``signoff run --release`` then ran on both configurations at fc6f1a5, whose
+testbench puts the walker-holding step of the ``invalidation`` run into one task, beside ``make -k own-checks``::
+
+    SIGNOFF PASS pmh: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS pmh_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks read the same figures as at 9b360a8, with the idle clock tree again over its bound. ``make
+model-arcs`` reads the slow model 9.7 to 15.2 ps slower than flat timing over the 268 timed outputs at 5 fF, and
+equal to it over the 760 inputs.
+
 Not run
 -------
 

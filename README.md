@@ -106,7 +106,7 @@ Run r30's worst hold is +0.5 ps at FF.
 - The kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and extracts no device. Its
   DRC deck runs on a sample of the die's windows.
 - The timing models carry neither OCV nor clock uncertainty. At the constraints' 5 fF their clock-to-output arcs are
-  9.7 to 15.2 ps slower than flat timing (run r26), while every setup arc equals it, and their clock latency leaves out the
+  9.7 to 15.2 ps slower than flat timing (run r30), while every setup arc equals it, and their clock latency leaves out the
   board driver. The integration notes give both comparisons.
 - No ATPG pattern set has been generated and no fault coverage computed.
 
