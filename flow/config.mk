@@ -103,8 +103,8 @@ export CTS_BRANCH_FANOUT = 10
 export CTS_BRANCH_DIAMETER = 60
 # above the gates the branch buffers and the leaves of the ungated registers run in idle, so they are small; a leaf
 # of 16 flops within 30 um is about 12 fF, which a BUFx4 drives well inside the leaf slew below
-# twelve gate clones a top branch instead of ten remove five idle-running branches, about 14 uW at 1.0 GHz at the
-# tree stage, and the ECO stage's clock swaps take up the later arrival below them
+# twelve sinks a top branch take five branch buffers out of the idle tree, about 14 uW at 1.0 GHz at the tree
+# stage, and the ECO stage's clock swaps take up the later arrival below them
 export CTS_TOP_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_TOP_BRANCH_FANOUT = 12
 export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L

@@ -203,3 +203,7 @@ the cycle of a clear. The epoch also flips on the same edge, so a queued fill wo
 as well. A bench probe counted 56 table clears over the twelve runs, none of them with a PDC write, a queued fill or
 a fill request. No test can tell the mutant at the ports, and none was added. Survivors 2, 17, 25, 99 and 101 stay
 as listed above.
+
+Run r31 changes only the layout, so its draw is run r30's. The general draw catches 27 of 30 in all four sign-off
+runs. In the control draw the equivalence proof of mutant 100 finished in three of them (18 of 20, survivors 99 and
+101) and not in the 1.0 GHz ``--release`` run (17 of 20).

@@ -507,3 +507,15 @@ is at 1.0 GHz, the grade that the flow implements, and a trial's figures are the
      - 48,531
      - 7,222
      - release-r30
+   * - r31
+     - release 1.3 from an empty folder at 7f9b2e2, twelve sinks a top branch, ten threads (tree stage also at four,
+       same database); SIGNOFF PASS at both grades (port skew 49.9 ps at SS, 35.2 ps at FF), every own check passes
+       (idle tree 0.417 mW); WNS at 900 MHz +76.4 ps
+     - +9.7
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 48,763
+     - 7,250
+     - release-r31

@@ -179,7 +179,8 @@ trials on trial T2's settings tried fewer idle-running cells above the gates, ju
 
 Both save idle power, T6 about 27 uW at 1.0 GHz, but move the balance as the larger drivers of release 1.2's trials
 did: insertion and skew pass their bounds at the tree stage no more than B, and the port registers move 7 to 8 ps
-further from the mean. Neither was routed.
+further from the mean. Neither was routed here. Run r31 (runs/release-r31.rst) builds T6's setting on the
+repaired RTL, where the ECO stage's clock swaps bring the routed tree back within its bounds.
 
 Tree on the repaired RTL
 ------------------------
