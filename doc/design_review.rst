@@ -429,11 +429,11 @@ The flow and sign-off runs named in the table gave these results for the finding
 testbench case. Run r6 is the first full sign-off. The results for R20 to R27 are given in the run records of
 release 1.1 (runs r19 to r21). The results for R28 to R32 come from runs r22 to r24 and from run r25, the release run of
 release 1.2. The first result for R35 comes from the final database of run r25 timed with the 1.0 GHz constraints,
-and the results for R33 to R37 come from run r26, the first release run of release 1.3. Run r30, the release run
-on the RTL as it now stands, holds them too: sign-off's power and ir checks pass at 1.0 GHz (48.79 mW, IR drop 0.50%),
-the port registers lie 48.3 ps from the mean at SS and 49.6 ps at FF after the ECO stage's clock swaps while the
-tree stage reads 55.2 ps, every port-gate enable meets setup (+25.9 ps at 1.0 GHz), and the idle ratio is 13.62% at
-900 MHz and 13.61% at 1.0 GHz (runs/release-r30.rst).
+and the results for R33 to R37 come from run r26, the first release run of release 1.3. Run r31, the release run
+on the RTL as it now stands, holds them too: sign-off's power and ir checks pass at 1.0 GHz (48.77 mW, IR drop 0.50%),
+the port registers lie 49.9 ps from the mean at SS and 35.2 ps at FF after the ECO stage's clock swaps while the
+tree stage reads 69.1 ps, every port-gate enable meets setup (+9.7 ps at 1.0 GHz, the worst path of the block), and
+the idle ratio is 13.26% at 900 MHz and 13.25% at 1.0 GHz (runs/release-r31.rst).
 
 .. list-table::
    :header-rows: 1

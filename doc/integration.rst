@@ -89,7 +89,7 @@ delays do not depend on the period, so the figures hold for both grades. Inserti
 input to the clock pins of the registers and macros. The ``clk`` tree also reaches 10 macro clock pins (the replay
 queue's register file has two).
 
-.. list-table:: Clock tree of run r30 (release 1.3)
+.. list-table:: Clock tree of run r31 (release 1.3)
    :header-rows: 1
    :widths: 9 9 14 20 12 12 24
 
@@ -103,29 +103,29 @@ queue's register file has two).
    * - ``clk``
      - SS
      - 8,344
-     - 236.8 and 379.7
-     - 142.9
-     - 515
+     - 238.5 and 376.7
+     - 138.2
+     - 510
      - 124 at level 1, 264 at level 2
    * - ``clk``
      - FF
      - 8,344
-     - 139.2 and 248.2
-     - 108.9
-     - 515
+     - 142.3 and 242.6
+     - 100.3
+     - 510
      - 124 at level 1, 264 at level 2
    * - ``pclk``
      - SS
      - 103
-     - 91.2 and 126.6
-     - 35.4
+     - 89.4 and 120.6
+     - 31.3
      - 9
      - 3 at level 1
    * - ``pclk``
      - FF
      - 103
-     - 52.7 and 66.0
-     - 13.3
+     - 51.8 and 63.5
+     - 11.8
      - 9
      - 3 at level 1
 
@@ -133,23 +133,23 @@ The tree is built by the flow itself and balanced by the level at which each sin
 section Clock tree). A BUFx12f root at the ``clk`` pin drives five BUFx8 region drivers, each over at most 16 sinks of
 one region of the floorplan, over trunk wires on M5 to M7. Below them, BUFx4 branch and leaf buffers reach 124
 first-level clock gates and the ungated flops. Each whole gate drives its flops through two BUFx4 levels, and the other
-gates are cloned beside their flops. No delay buffer sits on a port register's clock. The earliest ``clk`` register is a
-held entry of the selector's line buffer 0 (``lookup.selector.buffers[0]``). The latest is a VPN bit of the lookup's L1
-register (``lookup.l1_vpn[31]``) at SS and an age bit of SQ group 2 (``lookup.sq.age[18]``) at FF. The macro clock pins
-lie between 260.8 and 356.4 ps at SS. Sign-off measures skew only among the port registers, against 5% of the period
-(55.6 ps at 900 MHz, 50.0 ps at 1.0 GHz). Run r30 passes it at both grades. Its port registers lie within 48.3 ps of the
-mean ``clk`` arrival (296.6 ps) at SS, the furthest being ``l2t_fill_data[57]``, and within 49.6 ps of it (176.7 ps) at
-FF, the furthest being ``lookup.l0_valid``. Setup and hold are met on the propagated tree. The tree takes 1.306 mW in
-walk-storm at 900 MHz, 25.5% of the standard-cell power and 9.3% of the total with the Liberty macro power, and 0.432 mW
-in idle. At 1.0 GHz it takes 1.434 mW in walk-storm and 0.479 mW in idle. These power figures are *estimates* (section
+gates are cloned beside their flops. No delay buffer sits on a port register's clock. The earliest ``clk`` register is the
+BIST done register of the APB block (``apb.bist_engine_done``) at both corners. The latest is a VPN bit of the
+lookup's L1 register (``lookup.l1_vpn[17]``) at SS and a valid bit of SQ group 2 (``lookup.sq.groups[2].group_valid[4]``)
+at FF. The macro clock pins lie between 253.0 and 331.2 ps at SS. Sign-off measures skew only among the port registers, against 5% of the period
+(55.6 ps at 900 MHz, 50.0 ps at 1.0 GHz). Run r31 passes it at both grades. Its port registers lie within 49.9 ps of the
+mean ``clk`` arrival (301.4 ps) at SS, the furthest being ``walk.replay.arrival_vpn[14]``, and within 35.2 ps of it
+(178.6 ps) at FF, the furthest being ``lookup.l0_valid``. Setup and hold are met on the propagated tree. The tree takes 1.290 mW in
+walk-storm at 900 MHz, 25.3% of the standard-cell power and 9.2% of the total with the Liberty macro power, and 0.417 mW
+in idle. At 1.0 GHz it takes 1.417 mW in walk-storm and 0.463 mW in idle. These power figures are *estimates* (section
 Power).
 
 The timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the latency from the clock pin with the
-board driver left out: 224.04 and 364.63 ps for ``clk`` at SS, 133.09 and 241.21 ps at FF, 77.81 and 110.47 ps for
-``pclk`` at SS and 46.29 and 58.65 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears
-the driver, and fails if they differ. With the constraints' BUFx2 driver the latency is 12.72 to 15.03 ps longer at SS
-and 6.13 to 6.95 ps at FF for ``clk``, so the core must time the clock pins with its own driver and edge rate. Against
-release 1.1 (136.95 to 412.75 ps at SS) the greatest latency is 48 ps shorter and the spread 135 ps narrower.
+board driver left out: 225.61 and 361.59 ps for ``clk`` at SS, 136.07 and 235.58 ps at FF, 75.90 and 104.43 ps for
+``pclk`` at SS and 45.35 and 56.16 ps at FF. The script finds the same sinks at these values to 0.01 ps once it clears
+the driver, and fails if they differ. With the constraints' BUFx2 driver the latency is 12.87 to 15.07 ps longer at SS
+and 6.19 to 6.99 ps at FF for ``clk``, so the core must time the clock pins with its own driver and edge rate. Against
+release 1.1 (136.95 to 412.75 ps at SS) the greatest latency is 51 ps shorter and the spread 140 ps narrower.
 
 Contracts of the surrounding blocks
 -----------------------------------
@@ -257,7 +257,7 @@ turn, a run with a stuck-at-0 and one with a stuck-at-1 planted in that macro's 
 ``bist_fail`` high and exactly that macro's bit set in BIST_STATUS. It also reads BIST_STATUS around ``rst_n`` alone
 and ``presetn`` alone, each during a run and after one, around ``bist_mode`` lowered before ``bist_done``, and around
 ``bist_mode`` lowered just as the engine's done rises. Sign-off runs it on the final netlist from three random starts
-and from all ones. It passed on the final netlists of run r21 (release 1.1), run r25 (release 1.2) and run r30
+and from all ones. It passed on the final netlists of run r21 (release 1.1), run r25 (release 1.2) and run r31
 (release 1.3).
 
 Scan test
@@ -267,7 +267,7 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
 ``scan_en`` low at the functional periods. Every flop except the four of the two reset synchronizers is scanned.
 ``scan_in[i]`` feeds chain i and chain i ends at ``scan_out[i]``.
 
-.. list-table:: Scan chains of run r30 (release 1.3)
+.. list-table:: Scan chains of run r31 (release 1.3)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -286,7 +286,7 @@ Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
 
 The 16 chains hold 8,443 flops, so a pattern takes 558 shift cycles (5.58 us at 10 ns) and its capture cycles. No
 ATPG pattern set is delivered, and no fault coverage has been computed. ``scripts/scan_shift.py`` shifted a pattern
-through every chain of run r30's final netlist.
+through every chain of run r31's final netlist.
 
 Power
 -----
@@ -297,7 +297,7 @@ testbench runs ``test=walk_storm``, ``test=partial_load`` and ``test=idle`` with
 over a window of 1,000 ``clk`` cycles once the workload has settled, and it annotates every cell pin. The clock tree
 column holds the tree buffers and clock gates. The registers' own clock-pin power is in the sequential column.
 
-.. list-table:: Power at TT in mW, run r30 (release 1.3)
+.. list-table:: Power at TT in mW, run r31 (release 1.3)
    :header-rows: 1
    :widths: 14 9 14 9 10 12 8 9 9 8
 
@@ -314,73 +314,73 @@ column holds the tree buffers and clock gates. The registers' own clock-pin powe
    * - walk-storm
      - 900 MHz
      - 821.6 to 1,932.6
-     - 1.306
-     - 1.715
-     - 2.055
-     - 0.0415
-     - 5.117
+     - 1.290
+     - 1.717
+     - 2.054
+     - 0.0405
+     - 5.102
      - 8.964
-     - 14.081
+     - 14.065
    * - partial load
      - 900 MHz
      - 821.6 to 1,932.6
-     - 0.667
-     - 0.569
-     - 0.527
-     - 0.0465
-     - 1.809
+     - 0.654
+     - 0.570
+     - 0.526
+     - 0.0451
+     - 1.794
      - 2.147
-     - 3.956
+     - 3.942
    * - idle
      - 900 MHz
      - 630.5 to 1,741.5
-     - 0.432
+     - 0.417
      - 0.138
-     - 0.078
-     - 0.0490
-     - 0.697
+     - 0.074
+     - 0.0472
+     - 0.676
      - 1.160
-     - 1.857
+     - 1.836
    * - walk-storm
      - 1.0 GHz
      - 755.5 to 1,755.5
-     - 1.434
-     - 1.877
-     - 2.291
-     - 0.0415
-     - 5.644
+     - 1.417
+     - 1.879
+     - 2.289
+     - 0.0405
+     - 5.626
      - 9.860
-     - 15.503
+     - 15.485
    * - partial load
      - 1.0 GHz
      - 755.5 to 1,755.5
-     - 0.735
-     - 0.613
-     - 0.566
-     - 0.0465
-     - 1.960
+     - 0.721
+     - 0.614
+     - 0.564
+     - 0.0452
+     - 1.943
      - 2.213
-     - 4.174
+     - 4.157
    * - idle
      - 1.0 GHz
      - 572.5 to 1,572.5
-     - 0.479
+     - 0.463
      - 0.153
-     - 0.087
-     - 0.0490
-     - 0.768
+     - 0.082
+     - 0.0472
+     - 0.745
      - 1.160
-     - 1.928
+     - 1.905
 
-Idle and partial load take 13.6% and 35.4% of the walk-storm standard-cell power at 900 MHz and 13.6% and 34.7% at 1.0
+Idle and partial load take 13.3% and 35.2% of the walk-storm standard-cell power at 900 MHz and 13.3% and 34.5% at 1.0
 GHz. The specification allows 15% and 40%, and release 1.3 holds idle to 14.5% at 900 MHz (Hedgehog-PMH Specification,
-section Power targets). Walk-storm leakage is 41.5 uW at both grades. The macro figures come from the kit's typical-only
+section Power targets). Walk-storm leakage is 40.5 uW at both grades. The macro figures come from the kit's typical-only
 fake SRAM views, so they and the totals are *estimates*. For the power grid the specification counts each macro at 4 mW
 when enabled and 0.3 mW when not, which gives 32.3 mW in walk-storm (eight macros enabled, stride bank 0 never), 24.9 mW
 in partial load and 2.7 mW in idle at either grade.
 
-Sign-off's power check reads 47.66 mW for walk-storm at 900 MHz (4.30 mW of cells and 43.36 mW of macros), of which 1.17
-mW is the clock network, and 48.79 mW at 1.0 GHz (4.72 and 44.07 mW, clock network 1.29 mW). It averages over the whole
+Sign-off's power check reads 47.64 mW for walk-storm at 900 MHz (4.28 mW of cells and 43.36 mW of macros), of which 1.15
+mW is the clock network, and 48.77 mW at 1.0 GHz (4.70 and 44.07 mW, clock network 1.27 mW). It averages over the whole
 ``test=walk_storm`` run (3,704.6 ns at 900 MHz, 3,243.5 ns at 1.0 GHz), reset and ramp included, and adds the
 specification's 4 mW to each macro's Liberty power, whereas the table covers the steady window and gives the Liberty
 macro power alone.
@@ -388,14 +388,14 @@ macro power alone.
 Static IR drop
 --------------
 
-``scripts/ir.py`` (``make ir``) solves the grid of run r30 with OpenROAD's PDNSim at 1.25 times walk-storm power at
+``scripts/ir.py`` (``make ir``) solves the grid of run r31 with OpenROAD's PDNSim at 1.25 times walk-storm power at
 each grade, fed from the bump sites of the 50 um grid that fall on the die (11 for VDD and 12 for VSS, on M9). The
-macros are counted as above. At 1.0 GHz, the worst case, the load is 5.64 mW of cells and 32.3 mW of macros, 47.43 mW
+macros are counted as above. At 1.0 GHz, the worst case, the load is 5.63 mW of cells and 32.3 mW of macros, 47.41 mW
 in all. The worst drop is 8.14 mV (1.16%) on VDD, at a power pin of the sampling-table way macro ``lookup.sq.ways[1]``
 in the southwest, and 9.68 mV (1.38%) on VSS, at a pin of the replay queue's register file at the north edge, against
 the specification's 3% (21 mV). In the standard-cell rows the drop stays between about 1 and 5 mV.
 
-.. list-table:: Static IR drop of run r30 at 1.25 times walk-storm power (*estimates*)
+.. list-table:: Static IR drop of run r31 at 1.25 times walk-storm power (*estimates*)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -404,11 +404,11 @@ the specification's 3% (21 mV). In the standard-cell rows the drop stays between
      - Worst VDD drop
      - Worst VSS drop
    * - 1.0 GHz
-     - 47.43
+     - 47.41
      - 8.14 mV (1.16%)
      - 9.68 mV (1.38%)
    * - 900 MHz
-     - 46.77
+     - 46.75
      - 8.09 mV (1.16%)
      - 9.65 mV (1.38%)
 
@@ -485,11 +485,11 @@ Their arcs are those of the functional mode, and none depends on the period:
 at SS in the functional mode, both without OCV and uncertainty. It reads each clock-to-output table as an STA tool
 does, at the external load plus the output pin's own capacitance, which the model sets to the block's port net. Over
 all 760 inputs every setup arc equals flat timing. Over the 268 timed outputs at the constraints' 5 fF the model is
-slower than flat timing by 9.7 to 15.2 ps in run r30, because its base delay already holds the 5 fF that the
+slower than flat timing by 9.7 to 15.2 ps in run r31, because its base delay already holds the 5 fF that the
 constraints put on each port while the model was written. The table gives the worst bit of each port group in flat
 timing.
 
-.. list-table:: Slow timing model against flat timing of run r30, SS, functional mode
+.. list-table:: Slow timing model against flat timing of run r31, SS, functional mode
    :header-rows: 1
    :widths: 28 18 24 10 10 10
 
@@ -502,50 +502,50 @@ timing.
    * - West, L2 TLB
      - ``l2t_fill_ready``
      - setup to ``clk``, fall
-     - 175.1
-     - 175.1
+     - 188.1
+     - 188.1
      - 0.0
    * - West, L2 TLB
      - ``l2t_req_ready``
      - ``clk`` to output, rise
-     - 642.5
-     - 627.3
-     - +15.2
+     - 586.5
+     - 572.7
+     - +13.9
    * - East, cache and snoop
      - ``cache_req_ready``
      - setup to ``clk``, rise
-     - 47.3
-     - 47.3
+     - 50.4
+     - 50.4
      - 0.0
    * - East, cache and snoop
-     - ``cache_req_wdata[56]``
+     - ``cache_req_wdata[47]``
      - ``clk`` to output, rise
-     - 606.2
-     - 591.1
-     - +15.0
+     - 589.4
+     - 575.2
+     - +14.3
    * - North, load training and stores
      - ``st_wait_valid``
      - setup to ``clk``, fall
-     - 112.2
-     - 112.2
+     - 114.8
+     - 114.8
      - 0.0
    * - North, load training and stores
-     - ``st_rel_id[3]``
+     - ``st_rel_id[0]``
      - ``clk`` to output, rise
-     - 564.6
-     - 551.8
+     - 580.9
+     - 568.2
      - +12.7
    * - South, APB and BIST
      - ``apb_paddr[3]``
      - setup to ``pclk``, rise
-     - 440.7
-     - 440.7
+     - 420.3
+     - 420.3
      - 0.0
    * - South, APB and BIST
-     - ``apb_prdata[1]``
+     - ``apb_prdata[28]``
      - ``pclk`` to output, rise
-     - 316.3
-     - 302.3
+     - 303.6
+     - 289.6
      - +14.0
 
 The margin shrinks as the load grows, fastest on the long port nets of the store unit's outputs (``st_rel_valid``
@@ -572,7 +572,7 @@ hand:
   at their outlines and pins, and every macro timing, power and IR figure is an estimate.
 - LVS. The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and finds no short or
   open, but extracts no device.
-- DRC. The kit's deck runs over a sample of the die's windows (48 of 238 on run r30, at each grade), and markers of
+- DRC. The kit's deck runs over a sample of the die's windows (48 of 238 on run r31, at each grade), and markers of
   the 15 rules that stock blocks also break are not judged.
 - The timing models carry neither OCV nor clock uncertainty, as stated under Hand-off views.
 - Equivalence is proved with ``scan_en`` and ``test_mode`` low. The scan path is checked by ``scripts/scan_shift.py``,
@@ -603,17 +603,14 @@ signed off with SIGNOFF PASS, also under ``--release``, with every one of the pr
 rebuilds the block from synthesis with a new clock tree and the function of release 1.1, so its netlist, parasitics
 and timing models replace release 1.1's in full, with the same outline, pins and pin order.
 
-Release 1.3 hands off the views of run r30. Its stages through detailed routing were built by ``make`` from a clean
-clone of commit 4513263 (run r29), and the ECO stage and the stages after it by ``make`` at 853834f, which
-changes no input of the earlier stages. Both configurations, ``signoff/pmh.toml`` at 900 MHz and
-``signoff/pmh_1ghz.toml`` at 1.0 GHz, give SIGNOFF PASS, also under ``--release``. The outline, pins and pin order
-are release 1.2's. The function is release 1.2's with the stride table's reset, the APB crossing's reset handling and
-the walker arbiters' rotating grants changed, and the block is placed
-and routed again on the 1.0 GHz constraints, so its netlist, parasitics and timing models replace release 1.2's in
-full. Release 1.3 is not signed off in full, because two of the project's own bounds are missed and stay pending:
+Release 1.3 hands off the views of run r31, made by ``make`` from an empty build folder at commit 7f9b2e2. Both
+configurations, ``signoff/pmh.toml`` at 900 MHz and ``signoff/pmh_1ghz.toml`` at 1.0 GHz, give SIGNOFF PASS, also
+under ``--release``, and every one of the project's own checks of the final database passes. The outline, pins and
+pin order are release 1.2's. The function is release 1.2's with the stride table's reset, the APB crossing's reset
+handling and the walker arbiters' rotating grants changed, and the block is placed and routed again on the 1.0 GHz
+constraints, so its netlist, parasitics and timing models replace release 1.2's in full. One bound of the project's
+own on an intermediate stage stays missed and pending. At the tree stage the port registers lie 69.1 ps from the mean
+arrival, against 45 ps, and the ECO stage's clock swaps bring them to 49.9 ps at SS and 35.2 ps at FF on the final
+tree, within sign-off's 50.0 ps at 1.0 GHz.
 
-- The idle clock tree takes 0.432 mW at 900 MHz, against release 1.2's bound of 0.424 mW (an *estimate*).
-- At the tree stage the port registers lie 55.2 ps from the mean arrival, against 45 ps. The ECO stage's clock swaps
-  bring them to 48.3 ps at SS and 49.6 ps at FF on the final tree, within sign-off's 50.0 ps at 1.0 GHz.
-
-Every figure of the block in these notes is run r30's.
+Every figure of the block in these notes is run r31's.

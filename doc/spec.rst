@@ -487,8 +487,8 @@ regions are found from the macros: the west strip (left of the PB and SQ column)
 column's west edge and below it), the east port strip (right of that edge and above), the north band (above the
 stride banks) and the walker region between them. The drivers are fed over trunk wires on M5 to M7 with double
 spacing. Below each driver the region's sinks (whole gates, clones, macro gates and ungated
-registers) hang on up to four further levels of branch buffers (BUFx4) and leaves (BUFx4, up to 16 registers within
-30 um), grouped by location within the region. A region driver keeps its size however few sinks it has, because its
+registers) hang on up to four further levels of branch buffers (BUFx4, up to 12 sinks within 60 um) and leaves
+(BUFx4, up to 16 registers within 30 um), grouped by location within the region. A region driver keeps its size however few sinks it has, because its
 input wire is long; any other buffer of three sinks or fewer is a BUFx4. A sink is balanced by the level that it taps, not by delay buffers:
 each sink's own delay below its clock pin is measured on a first tree, the sink is assigned the level whose measured
 arrival brings its registers nearest the latest of the sinks that can tap no nearer the root, and for three rounds a
@@ -536,14 +536,14 @@ budgets).
      - 357
 
 The table is release 1.2's. Its latest register is a replacement-state register of PB group 2 at 357 ps, and the
-earliest a fill-data register of the lookup at 224 ps, so the spread is 133 ps. Release 1.3 builds the same tree on
-the placement at 1.0 GHz. In run r30 the routed tree puts the latest register at 403.2 ps and the spread at
-176.5 ps, and the ECO stage then swaps the threshold flavour of clock cells, faster above late sinks and slower above
-early ones, with no cell moved and no wire changed. The final tree's latest register is ``lookup.l1_vpn[31]`` at
-379.7 ps and its earliest a held entry of the selector's line buffer 0 at 236.8 ps, so the spread is 142.9 ps. The
+earliest a fill-data register of the lookup at 224 ps, so the spread is 133 ps. Release 1.3 builds the tree on the
+placement at 1.0 GHz, with 12 sinks to a branch buffer above the gates so that fewer buffers run in idle. In run r31 the routed tree puts the latest register at 397.7 ps and the spread at 164.1 ps, and the ECO
+stage then swaps the threshold flavour of clock cells, faster above late sinks and slower above early ones, with no
+cell moved and no wire changed. The final tree's latest register is ``lookup.l1_vpn[17]`` at 376.7 ps and its
+earliest the APB block's BIST done register at 238.5 ps, so the spread is 138.2 ps. The
 bound is 380 ps for the latest register and 150 ps for the spread. Port budgets count from the mean arrival of every
-register of the clock, and the port registers must lie within the skew limit of section Timing budgets. In run r30
-the farthest lay 55.2 ps from the mean at the tree stage at SS with OCV, and 48.3 ps at SS and 49.6 ps at FF at
+register of the clock, and the port registers must lie within the skew limit of section Timing budgets. In run r31
+the farthest lay 69.1 ps from the mean at the tree stage at SS with OCV, and 49.9 ps at SS and 35.2 ps at FF at
 sign-off after the ECO stage's swaps. No delay buffer sits on a port register's clock.
 
 Small changes to the tree have moved that figure by tens of picoseconds (39.9 to 91.3 ps over the tree trials of
