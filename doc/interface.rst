@@ -353,7 +353,9 @@ Request format
 
 Operations take effect in the order in which they are accepted. The pcid field is never read. The unit holds one
 root, the L2 TLB sends only misses of the current PCID, and every table is cleared at a root change, so no PCID is
-kept. After reset the root frame and the staged bits are 0. A root change is sent as ROOT_LOW followed by ROOT_HIGH, which together carry the 40-bit root frame.
+kept. After reset the root frame and the staged bits are 0. A root change is sent as ROOT_LOW followed by ROOT_HIGH,
+which together carry the 40-bit root frame. A ROOT_HIGH takes the staged bits as they stand, so one with no ROOT_LOW
+since reset sets the low 36 bits of the root frame to 0.
 
 Fill format
 ~~~~~~~~~~~

@@ -1148,7 +1148,9 @@ runs are selected by ``+test=NAME``.
        swept across a write of CTRL (0.3 to 45 ns after its setup edge), across the read's answer crossing back (36
        to 45 ns), and ahead of a write set up at the fourth and fifth ``pclk`` edges after the fall, with CTRL read
        after each. Stride training from the fourth edge after ``rst_n`` rises, with exact prefetch walks and
-       counts.
+       counts. ``rst_n`` while a read_locked waits for its response, then plain reads on every walker with the
+       cut line snooped every cycle, none of which may be retried. A ROOT_LOW, ``rst_n``, and then a ROOT_HIGH
+       alone, whose walks must use 0 as the low root bits.
    * - ``apb``
      - Register map, reset values, read-only writes, unmapped addresses. ``presetn`` alone with a ``clk``-domain write
        in flight, and an access right after release. An SQ hit in every set, counted once.

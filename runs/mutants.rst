@@ -207,3 +207,41 @@ as listed above.
 Run r31 changes only the layout, so its draw is run r30's. The general draw catches 27 of 30 in all four sign-off
 runs. In the control draw the equivalence proof of mutant 100 finished in three of them (18 of 20, survivors 99 and
 101) and not in the 1.0 GHz ``--release`` run (17 of 20).
+
+Lost resets of the lock table and the staged root bits
+------------------------------------------------------
+
+Two lost-reset mutants outside the draw, ``pmh_snoop.sv:72`` without the reset of ``waiting`` and
+``pmh_lookup.sv:454`` without the reset of ``staged_root_low``, pass the bench of commit 01e4ec0 (each applied by
+hand and run with ``+test=reset_main``). Both registers start at 0 in the bench's simulator, so a mutant shows only
+when a reset arrives while the register holds a 1. Two cases in the ``reset_main`` run now make that happen.
+
+.. list-table:: Directed tests added
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Mutant
+     - Run
+     - Test
+   * - ``pmh_snoop.sv:72``, ``waiting`` not reset
+     - ``reset_main``
+     - ``rst_n`` falls while a read_locked waits for its held response. After the release, 24 loads walk with the
+       PDC empty, so every walker sends plain reads, and the cut line is snooped in every cycle until the traffic
+       drains. The cache drops the response at the reset, so no snoop may be retried. The run fails if the cut
+       walker sends no plain read after the release.
+   * - ``pmh_lookup.sv:454``, ``staged_root_low`` not reset
+     - ``reset_main``
+     - A ROOT_LOW stages 5_5AA5_0F0F, ``rst_n`` is pulsed, and a ROOT_HIGH alone with high bits 0 follows. The root
+       frame must be 0, so six loads under root 0 must return their translations.
+
+The bench with these cases was built with each mutant applied by hand to a copy of the RTL and run with
+``+test=reset_main``. Each fails, and the unchanged RTL passes::
+
+   pmh_snoop.sv:72    BENCH FAIL cycle 59042: snoop of line 0000040002c0 in cycle 59040 answered retry 1, expected 0
+   pmh_lookup.sv:454  BENCH FAIL cycle 59244: fill id 18  load vpn 020380000: got status 1 size 0 ppn 0000000000
+                      attributes 00000000000, expected status 0 size 0 ppn 95859d0123 attributes 10011111100
+
+The reset of ``locked`` beside it (``pmh_snoop.sv:73``) was tried the same way and fails the run at cycle 764.
+``signoff run signoff/pmh.toml --only lock,design,bench,mutants,coverage -j 8`` on this bench passes: the general
+draw catches 27 of 30 (survivors 2, 17 and 25) and the control draw 17 of 20 (survivors 99, 100 and 101, with the
+proof of 100 unfinished), and coverage is 99.75% of lines and 99.25% of branches.

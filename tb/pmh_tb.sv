@@ -1355,6 +1355,12 @@ module pmh_tb;
     longint released;
     longint accepted_before;
     longint waits_before;
+    logic [35:0] cut_vpn;
+    logic [45:0] cut_line;
+    logic [2:0] cut_tag;
+    bit cut_seen;
+    longint start;
+    request_t root_high;
 
     watchdog_cycles = 80000;
     base = region(4, 4, 4);
@@ -1595,6 +1601,79 @@ module pmh_tb;
     wait_quiet(2000);
     cache_latency_min = 2;
     cache_latency_max = 10;
+
+    // rst_n while a read_locked waits for its response: the cache drops the response, so no line is locked after
+    // the reset, even once the cut walker's plain reads are answered
+    cut_vpn = region(4, 13, 0);
+    map_range(cut_vpn, 8, 0, 0, 100, UPPER);
+    for (int k = 0; k < 24; k++) begin
+      map_range(region(4, 14, k), 2, 100, 100, 100, UPPER);
+    end
+    hold_locked_responses = 1'b1;
+    lookup(OP_LOAD, cut_vpn);
+    cut_seen = 1'b0;
+    start = cycle;
+    while (!cut_seen && cycle < start + 400) begin
+      @(negedge clk);
+      if (cache_req_valid && cache_req_ready && cache_req_op == CACHE_READ_LOCKED) begin
+        cut_seen = 1'b1;
+        cut_line = cache_req_addr;
+        cut_tag = cache_req_tag;
+      end
+    end
+    if (!cut_seen) begin
+      fail("no read_locked reaches the cache port before the reset");
+    end
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    hold_locked_responses = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    foreach (reads_of_walker[i]) begin
+      reads_of_walker[i] = 0;
+    end
+    counting_walkers = 1'b1;
+    for (int k = 0; k < 24; k++) begin
+      lookup(OP_LOAD, region(4, 14, k) + 36'd1);
+    end
+    fork
+      wait_quiet(4000);
+      while (!traffic_done() || snoop_queue.size() > 0) begin
+        if (snoop_queue.size() == 0) begin
+          snoop_queue.push_back(cut_line);
+        end
+        @(posedge clk);
+      end
+    join
+    counting_walkers = 1'b0;
+    if (reads_of_walker[cut_tag] == 0) begin
+      fail($sformatf("walker %0d, whose read_locked the reset cut off, made no plain read after the reset", cut_tag));
+    end
+
+    // a ROOT_HIGH alone after a reset takes 0 as the low bits, whatever ROOT_LOW staged before the reset
+    lookup(OP_ROOT_LOW, 36'h5_5AA5_0F0F);
+    accepted_before = requests_accepted;
+    start = cycle;
+    while (requests_accepted == accepted_before && cycle < start + 400) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    change_waiting = 1'b1;
+    root_high = make_request(OP_ROOT_HIGH, 36'd0);
+    root_high.fences_change = 1'b1;
+    request_queue.push_back(root_high);
+    for (int k = 0; k < 6; k++) begin
+      lookup(OP_LOAD, region(4, 14, k));
+    end
+    wait_quiet(4000);
 
     // with test_mode high each domain is reset straight from its pin
     apb_write(REG_FDT_THRESHOLD, 32'd9);
